@@ -165,9 +165,9 @@ address          name    access function
 ``0x040``        PASSES  RW     step passes of a run, 16 bits
 ``0x044``        PSHIFT  RW     pump index shift, 5 bits
 ``0x048``        SEED    RW     initial position seed, 32 bits
-``0x080``        NPASS   core   passes made in the current or last run, final pass included
-``0x084``        NACC    core   normal passes accepted
-``0x088``        NREJ    core   passes rejected
+``0x080``        NPASS   core   passes made in the current or last run, final pass included, 17 bits
+``0x084``        NACC    core   normal passes accepted, 17 bits
+``0x088``        NREJ    core   passes rejected, 17 bits
 ``0x08C``        ELAST   core   ``2E`` of the last judged state, sign-extended
 ``0x090``        EBEST   core   bits 19:0 best ``2E`` (sign-extended to bit 23), bits 31:24 improvement count
 ``0x094``        CKDT    core   time step that produced the checkpoint

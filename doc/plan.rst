@@ -66,7 +66,8 @@ With ``sat16`` clamping to -32768 .. 32767:
 1. ``u = (P * x) >>> 15`` (32-bit product, result 17 bits).
 2. ``v = (Q * f) >>> 7`` (33-bit product; ``f`` counts 64 per unit, so the
    shift by 7 brings ``Q * f`` to the scale of ``y``).
-3. ``y1 = sat16(y - u + v)`` (sum formed in 19 bits).
+3. ``y1 = sat16(y - u + v)``, with the sum formed in 25 bits so that no
+   operand can overflow it (``v`` alone reaches 2^23).
 4. ``w = (R * y1) >>> 15``.
 5. ``x1 = x + w`` in 18 bits (two guard bits, so the sum cannot wrap).
 6. Wall: if ``x1 > 16384`` then ``x2 = 16384`` and ``y2 = 0``; if
@@ -90,8 +91,9 @@ The centre is used because ``p`` is the floor of ``x / 256``. Taking
 ``p * 256`` would move every restored spin toward minus infinity by up to 255
 LSB, and repeated rollbacks would then drift the state toward negative spins.
 With the centre rule a restored ``x`` quantizes to the same ``p`` again, so
-repeated restores of one checkpoint give the same state, and mirrored states
-restore to mirrored positions. The low byte of a checkpoint position is not
+repeated restores of one checkpoint give the same state, and a position and
+its mirror restore to mirrored values (``p`` and ``-1 - p`` for ``p`` from -63
+to 62, and the two walls). The low byte of a checkpoint position is not
 kept (see the state word below), so a restored position differs from the
 accepted one by at most 128 LSB (0.8 %). Signs, and so the energy of the
 restored state, are exact.
@@ -196,12 +198,13 @@ in one cycle, from registered values only:
   ``h_k <= dt_min`` (a state produced at the minimum step is accepted);
 * otherwise reject.
 
-``limit`` is the accepted ``2E`` plus the tolerance, held in 21 bits so that
+``limit`` is the accepted ``2E`` plus the tolerance, held in 22 bits so that
 it cannot wrap.
 
 On accept, ``S_k`` becomes the checkpoint: ``t_ck = t_k``, ``h_ck = h_k``, and
 ``limit = 2E(S_k) + tolerance``. A normal pass's accept increments the run of
-accepts. When the run reaches ``grow_count`` it is cleared and the next step
+accepts. When the run reaches ``grow_count`` (never, for a ``grow_count`` of
+0) it is cleared and the next step
 is doubled: ``d_(k+1) = min(2 * d_k, dt_max)``; otherwise ``d_(k+1) = d_k``.
 Pass ``k+1`` is a normal pass that reads ``S_(k+1)``.
 
@@ -212,7 +215,8 @@ half of the step in use now, which a growth may have doubled). ``S_(k+1)``,
 made during pass ``k`` from the rejected state, is discarded.
 
 The initial pass reads the initial positions at ``t = 0`` and steps them with
-``dt_init``. A run start clears the run of accepts, sets the best energy to
+``dt_init``. The initial state counts as made with step 0, so CKDT reads 0
+while it is the checkpoint. A run start clears the run of accepts, sets the best energy to
 its maximum (``2^19 - 1``) and the improvement count to zero.
 
 Coefficients
@@ -234,8 +238,10 @@ End of a run
 
 A run makes ``passes`` step passes, counting initial, normal and restore
 passes alike, then one final pass. The final pass is whatever pass would come
-next (normal or restore). It judges the last written state, updates the best
-vector, and its own results are discarded. ``done`` then rises and the engine
+next (normal or restore). It judges the last written state, or after a
+reject the checkpoint again, and its decision counts like any other (counters,
+limit, checkpoint time and step, best vector). The state it writes is never
+read. ``done`` then rises and the engine
 returns to idle. A run therefore always judges the state that its last step
 produced.
 

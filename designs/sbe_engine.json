@@ -1,0 +1,46 @@
+{
+  "top": "sbe_engine",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_coupling.sv",
+    "rtl/sram_state.sv",
+    "rtl/mac_slice.sv",
+    "rtl/update_unit.sv",
+    "rtl/part_seq.sv",
+    "rtl/sbe_partition.sv",
+    "rtl/sram_position.sv",
+    "rtl/sram_pump.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/cdc_bridge.sv",
+    "rtl/load_stream.sv",
+    "rtl/position_store.sv",
+    "rtl/pump_table.sv",
+    "rtl/best_vector.sv",
+    "rtl/step_ctrl.sv",
+    "rtl/sbe_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "fab_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sbe_tb",
+    "files": ["tb/sbe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sbe.py",
+  "macros": ["sbe_partition", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sbe_engine/config.mk", "sdc": ["constraints/sbe_engine.func.sdc"]},
+  "goal": {"figure": "step_turnaround_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,47 @@
+{
+  "top": "sbe_partition",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_coupling.sv",
+    "rtl/sram_state.sv",
+    "rtl/mac_slice.sv",
+    "rtl/update_unit.sv",
+    "rtl/part_seq.sv",
+    "rtl/sbe_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "sbe_tb",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/sram_position.sv",
+      "rtl/sram_pump.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/cdc_bridge.sv",
+      "rtl/load_stream.sv",
+      "rtl/position_store.sv",
+      "rtl/pump_table.sv",
+      "rtl/best_vector.sv",
+      "rtl/step_ctrl.sv",
+      "rtl/sbe_engine.sv",
+      "tb/sbe_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sbe.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sbe_partition/config.mk", "sdc": ["constraints/sbe_partition.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it: ordinary operation, limits, errors,
+resets, mode changes and the budgets. The table keeps each fault that could
+be shown with a failing case, the fix now in the specification, and the test
+or run that covers it. Rows R1 to R14 come from the first review of the
+plan, R15 to R18 from a second reading, and R19 onward from working the open
+cases through the specification while it was written. Bench runs are named
+by their ``+test=`` argument (:doc:`verification`).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The decision reaches the partitions about 10 cycles after the last
+       coupling read, but row group 7's positions and state writes land up to
+       23 cycles after it. Rotating banks and slots at the decision sends
+       them to the wrong bank and slot.
+     - high
+     - Write bank and candidate slot are fixed at pass start and travel with
+       each row group. Rotations act at the next pass start. The next pass
+       starts only when every returned position is written.
+     - ``rollback``
+   * - R2
+     - A new run is judged against the previous run's limit, or against a
+       limit of 0 after reset, and rolls back into memory it never wrote.
+     - high
+     - The initial pass is always accepted and loads the limit. A run start
+       clears the run of accepts and sets the best energy to its maximum.
+     - ``backtoback``, gate simulation from random starts
+   * - R3
+     - A reject right after a growth halves the grown step back to the step
+       that was just rejected, and simulated time stays at the rejected
+       state's.
+     - medium
+     - The controller keeps step and time of the judged state and of the
+       checkpoint. A reject halves the judged state's step and returns time
+       to the checkpoint's.
+     - ``rollback``
+   * - R4
+     - A synchronous reset behind a closed clock gate never acts, so
+       registers leave reset unknown.
+     - medium
+     - Every clock gate's enable includes its domain's reset.
+     - four-state simulation, gate simulation from random starts
+   * - R5
+     - ``x + R * y`` at the wall wraps in 16 bits and the wall test sees a
+       small negative position.
+     - medium
+     - Two guard bits, so the sum is formed in 18 bits before the wall test.
+     - ``walls``, model tests
+   * - R6
+     - An all-ones row gives ``f = 32768``, which a 16-bit multiplier input
+       reads as -32768.
+     - low
+     - The ``Q`` multiplier takes the whole 17-bit field.
+     - ``walls``, model tests
+   * - R7
+     - Rebuilding the top for the late change moves thousands of cells, and
+       a four-lane update unit carries the change four times.
+     - medium
+     - The top's late-change revision is a script on the routed base
+       database. The update unit has exactly two lanes and one momentum
+       select, ahead of the state write-data register.
+     - late-change sign-off runs at both levels (not yet run)
+   * - R8
+     - An even split of the 3 % IR-drop budget leaves the top with 1.5 %,
+       below the 1.7 to 2.5 % that its bump pitch gives.
+     - medium
+     - 0.75 % inside a partition, 2.25 % in the top, with each bump given as
+       points across its pad.
+     - ``ir`` check at both levels (not yet run)
+   * - R9
+     - A reset on every register adds about 3,000 gates and 30 ps to every
+       datapath stage of a partition.
+     - low
+     - Only control state and valid bits are reset. Datapath outputs are
+       qualified by valid bits.
+     - first synthesis cell count, gate simulation from random starts
+   * - R10
+     - A core reset alone leaves the fabric side waiting for an acknowledge
+       forever, and a fabric reset pulse between acknowledge and its receipt
+       leaves request and acknowledge equal.
+     - high
+     - Each reset is synchronized into the other domain. The bridge is reset
+       on both sides while either is. A core transfer gets ERROR during a
+       core reset.
+     - ``resets``
+   * - R11
+     - A core reset in mid-load clears the beat counter, and the source
+       resumes, so the matrix is written from the wrong address.
+     - medium
+     - Loads are armed over AHB. A core reset disarms, and ``cpl_ready`` is
+       low until the next arm.
+     - ``resets``
+   * - R12
+     - A registered ready accepts a beat in the cycle in which the reset
+       acts, and the beat is lost in the reset skid buffer.
+     - medium
+     - ``cpl_ready`` is the ready register gated by the synchronized reset.
+       ``hreadyout`` follows the same rule for core transfers.
+     - ``resets``
+   * - R13
+     - A start while beats are pending collides with the first pass on
+       ``dn_`` and on the coupling SRAM port.
+     - medium
+     - The run starts only once the load path is empty. A START during a
+       load is taken and waits for the load to finish.
+     - ``hostcases``
+   * - R14
+     - A best-vector readout spans a decision and mixes two vectors. A pump
+       write meets the step controller's reads on the single port.
+     - medium
+     - Improvement count in EBEST, read before and after the 16 words. Pump
+       and position accesses during a run get ERROR.
+     - ``hostcases``
+   * - R15
+     - An AHB write whose address phase falls in the last cycle of the
+       fabric reset, with HREADY driven by another slave, is recorded by
+       nobody and answered OKAY.
+     - medium
+     - The address phase is remembered in a register without reset and its
+       data phase gets the two-cycle ERROR.
+     - ``resets``
+   * - R16
+     - A restored position is ``p << 8``, the floor of the interval, so
+       repeated rollbacks push spins toward minus one.
+     - medium
+     - Positions from the broadcast take the centre of the interval (walls
+       exact). The low byte of the checkpoint is still not kept, so a
+       restore is exact to 128 LSB, not to 1. Restoring all 16 bits needs
+       8 more bits per spin and state than the state word has.
+     - ``rollback``, model tests
+   * - R17
+     - The end of a run is undefined, and the state written by the last
+       step is never judged for the best vector.
+     - medium
+     - A run makes ``passes`` step passes and one final pass that judges the
+       last written state. The pump index holds at entry 255.
+     - ``workload`` (NPASS is PASSES + 1), model tests
+   * - R18
+     - A START deferred by a load samples configuration registers while the
+       host rewrites them.
+     - medium
+     - The configuration is taken when the START request reaches the core,
+       before the acknowledge. Configuration writes stall while it crosses.
+     - ``hostcases``
+   * - R19
+     - A pass kind, coefficient set or candidate slot latched only at
+       ``st_valid`` changes under row group 7's update when the next pass
+       starts 20 to 30 cycles after the last broadcast.
+     - high
+     - Pass parameters are latched at ``st_valid`` and copied with each row
+       group into the update unit.
+     - ``rollback``, ``workload``
+   * - R20
+     - After a reject, the late writes of the rejected pass and the restore
+       pass's own writes go to the same bank.
+     - low
+     - None needed. The late writes land early in the restore pass and its
+       own writes to the same addresses land at its end.
+     - ``rollback``
+   * - R21
+     - During scan shift the clock gates must pass every edge, and a chain
+       that ends on a synchronizer's first stage breaks the crossing check.
+     - medium
+     - ``scan_en`` is every gate's test enable. Chains hold one clock each
+       and never end on a synchronizer's first stage.
+     - scan shift simulation, ``crossings`` check (not yet run)
+   * - R22
+     - The late change adds a shift, a negation and a four-way select on
+       the stage into the state write data, beside the macros, with at most
+       300 instances.
+     - medium
+     - The stage holds only the lane merge and the momentum select. The
+       clamp flag and clamped position are registered one stage earlier.
+       The stage must close with 200 ps of setup slack at SS in the base
+       revision.
+     - partition placement timing, late-change runs (not yet run)
+
+Worked cases
+------------
+
+R1, an accept followed by a reject. Pass ``n`` reads ``S(n)`` from bank B1
+(current), writes ``S(n+1)`` to bank B2 (next) and copies each momentum read
+into slot 1 (candidate, checkpoint slot 0). Row group 7's 16 positions reach
+the position store after the last broadcast and are written to B2, the bank
+that travelled with the row group, although the decision on ``S(n)`` (an
+accept) has already been taken. At the next pass start the pointers rotate
+(checkpoint B1, current B2) and the partitions make slot 1 the checkpoint
+slot. The next pass's first broadcast starts only when B2 holds all of
+``S(n+1)``. Pass ``n+1`` judges ``S(n+1)`` and rejects it. The restore pass
+broadcasts B1 (``S(n)``), takes ``x`` from it by the centre rule and ``y``
+from slot 1, which holds exactly the momentum of ``S(n)``. Without the
+travelling bank and slot, row group 7 of ``S(n+1)`` would have gone to the
+freed bank and slot 1 would have kept the momentum of ``S(n-1)`` for spins
+112 to 127 of each partition.
+
+R2, back-to-back runs. Run 1 ends with an accepted ``2E`` of -150,000 and a
+tolerance of 64, so the limit is -149,936. Run 2 is loaded with another
+problem and starts from random positions with ``2E`` near 0. Its initial
+pass is accepted by kind, not by energy, and loads the limit from its own
+energy. The best energy was set to ``2^19 - 1`` at the start, so the initial
+state also becomes the first best vector.
+
+R3, a reject right after a growth. With ``grow = 2`` and step ``D``, passes
+``k`` and ``k+1`` accept, and the second accept doubles the step, so pass
+``k+2`` steps its state with ``2D``. The state judged at the end of pass
+``k+2`` was produced with ``D``. When it is rejected, the restore pass steps
+the checkpoint with ``D/2`` from the checkpoint's time. Halving the step in
+use would have given ``D`` again, and the same rejected step would have been
+repeated.

@@ -1,0 +1,152 @@
+import numpy as np
+import pytest
+
+from model.sbe import (
+    INITIAL,
+    NORMAL,
+    RESTORE,
+    Config,
+    Engine,
+    centre_position,
+    decode_beats,
+    initial_positions,
+    random_problem,
+    register_words,
+    run,
+    step_spins,
+    stream_beats,
+)
+
+
+@pytest.fixture(scope="module")
+def problem():
+    return random_problem(7, 0.1)
+
+
+def test_all_ones_discrete_field():
+    J = np.ones((512, 512), dtype=np.int64)
+    result = run(J, Config(config=1, passes=4, seed=3))
+
+    aligned = [record for record in result.trace if (record.broadcast >= 0).all()]
+    assert aligned, "the ferromagnet never aligned"
+    for record in aligned:
+        assert (record.f == 32768).all()
+        assert (record.g == 512).all()
+        assert record.terms == (65536,) * 4
+        assert record.energy2 == -262144
+    assert result.ebest == -262144
+    assert register_words(result)[0x090] & 0xFFFFFF == 0xFC0000
+
+
+def test_update_rounds_toward_minus_infinity():
+    x2, y2, p2 = step_spins(1000, -200, -3000, -5000, 300, 8192)
+    # u = floor(-152.6) = -153, v = floor(-7031.25) = -7032, y1 = -7079, w = floor(-1769.75) = -1770
+    assert (int(x2), int(y2), int(p2)) == (-770, -7079, -4)
+
+
+@pytest.mark.parametrize("sign", [1, -1])
+def test_wall_saturates_without_wrap(sign):
+    x2, y2, p2 = step_spins(sign * 16384, sign * 32767, sign * 32768, -32768, 32767, 32767)
+    assert (int(x2), int(y2), int(p2)) == (sign * 16384, 0, 64 if sign > 0 else -64)
+
+    # momentum alone saturates when the position stays inside
+    x2, y2, _ = step_spins(0, sign * 32000, sign * 32768, 0, 32767, 0)
+    assert (int(x2), int(y2)) == (0, 32767 if sign > 0 else -32768)
+
+
+def test_centre_rule():
+    p = np.arange(-64, 65)
+    assert np.array_equal(centre_position(p) >> 8, p)
+
+    interior = np.arange(-63, 63)
+    assert np.array_equal(centre_position(-1 - interior), -centre_position(interior))
+    assert centre_position(64) == 16384
+    assert centre_position(-64) == -16384
+
+
+def test_step_bookkeeping(problem):
+    cfg = Config(passes=60, grow=1, dt_init=0x4000, dt_max=0xFFFF)
+    trace = run(problem, cfg).trace
+
+    reject_after_growth = 0
+    checkpoint_t = None
+    for before, record, after in zip(trace, trace[1:], trace[2:]):
+        if before.accept:
+            checkpoint_t = before.t
+        if record.accept:
+            assert after.kind == NORMAL
+            assert (after.t, after.h) == (record.t + record.d, record.d)
+            assert after.banks[2] == record.banks[0]
+            continue
+
+        # a reject steps the checkpoint again with half the judged state's step
+        assert record.kind == NORMAL
+        assert after.kind == RESTORE
+        assert after.d == max(record.h >> 1, cfg.dt_min)
+        assert after.t == checkpoint_t
+        assert after.banks[0] == record.banks[2]
+        assert after.energy2 == record.limit - cfg.tol
+        if before.accept and record.d > before.d:
+            reject_after_growth += 1
+            assert after.d != max(record.d >> 1, cfg.dt_min)
+    assert reject_after_growth > 0
+
+
+def test_runs_are_independent(problem):
+    other = random_problem(8, 0.1)
+    cfg = Config(passes=30, seed=5)
+
+    engine = Engine()
+    run(problem, Config(passes=40, seed=9), engine=engine)
+    stale_limit = engine.limit
+    second = run(other, cfg, engine=engine)
+    fresh = run(other, cfg)
+
+    first_pass = second.trace[0]
+    assert first_pass.kind == INITIAL
+    assert first_pass.accept and first_pass.energy2 > stale_limit
+    assert register_words(second) == register_words(fresh)
+    assert [record.energy2 for record in second.trace] == [record.energy2 for record in fresh.trace]
+
+
+@pytest.mark.parametrize("passes", [0, 1, 2, 5, 9, 14])
+def test_final_pass_judges_last_state(problem, passes):
+    cfg = Config(passes=passes, grow=1, dt_init=0x4000, dt_max=0xFFFF)
+    result = run(problem, cfg)
+    trace = result.trace
+
+    assert result.npass == passes + 1 == len(trace)
+    assert [record.final for record in trace] == [False] * passes + [True]
+    assert result.elast == trace[-1].energy2
+
+    if passes == 0:
+        assert trace[-1].kind == INITIAL
+    elif trace[-2].accept:
+        assert trace[-1].kind == NORMAL
+        assert np.array_equal(trace[-1].broadcast, np.concatenate(trace[-2].positions))
+    else:
+        assert trace[-1].kind == RESTORE
+
+    last_accepted = [record for record in trace if record.accept][-1]
+    assert np.array_equal(result.checkpoint_positions, last_accepted.broadcast)
+    assert (result.cktime, result.ckdt) == (last_accepted.t, last_accepted.h)
+
+
+def test_initial_positions():
+    # the first xorshift32 output from 1 is 270369 (0x42021)
+    first = [1, 0, -2, 0, 0, 0, -2, 0, 0, 1, 0, 0, 0, 0, 0, 0]
+    assert list(initial_positions(1)[:16]) == first
+    assert np.array_equal(initial_positions(0), initial_positions(1))
+    assert set(initial_positions(12345).tolist()) == {-2, -1, 0, 1}
+
+
+def test_load_stream():
+    J = np.zeros((512, 512), dtype=np.int64)
+    # partition 1, row group 2, sram 3, odd row, column group 5, column 7
+    J[167, 87] = -1
+    beats = stream_beats(J)
+    assert [index for index, beat in enumerate(beats) if beat] == [325]
+    assert beats[325] == 3 << 238
+
+    J = random_problem(11, 0.3, symmetric=False, diagonal=True)
+    assert np.array_equal(decode_beats(stream_beats(J)), J)
