@@ -56,7 +56,7 @@ port                dir   width  function
 ``core_rst_n``      in    1      the top's synchronized core reset, registered again inside
 ``dn_valid``        in    1      broadcast or coupling write valid
 ``dn_kind``         in    1      0 broadcast, 1 coupling write
-``dn_addr``         in    10     broadcast: ``32 * g + c``; write: write index
+``dn_addr``         in    10     broadcast: ``64 * g + 2 * c + r``; write: write index
 ``dn_data``         in    128    16 positions (position ``j`` at bits ``8j+7:8j``), or two coupling words
 ``dn_self``         in    1      the broadcast column group holds this partition's row group
 ``st_valid``        in    1      pass start
@@ -88,12 +88,13 @@ A partition is idle or in a pass. While idle it takes coupling writes
 ``k[7:0]``. Writes may come in consecutive cycles.
 
 A pass starts with ``st_valid`` for one cycle, carrying the kind and the
-coefficients, at least one cycle before the pass's first broadcast. The 256
-broadcasts follow in consecutive cycles, row group ``g`` major and column
-group ``c`` minor, with ``dn_addr = 32 * g + c``. ``dn_self`` is 1 in the
-cycle where ``c = 8 * q + g`` for partition ``q``. Initial and restore passes
-take the row group's positions from that broadcast. ``cfg_word`` holds still
-from the run's first ``st_valid`` to ``done``.
+coefficients, at least one cycle before the pass's first broadcast. The 512
+broadcasts follow in consecutive cycles, row group ``g`` major, column group
+``c`` next and row half ``r`` minor, with ``dn_addr = 64 * g + 2 * c + r``.
+Both broadcasts of a column group carry the same positions. ``dn_self`` is 1
+in the two cycles where ``c = 8 * q + g`` for partition ``q``. Initial and
+restore passes take the row group's positions from that broadcast.
+``cfg_word`` holds still from the run's first ``st_valid`` to ``done``.
 
 For each row group the partition sends ``up_valid`` for one cycle with
 ``up_group`` and the 16 new positions, in row group order. Once per pass it

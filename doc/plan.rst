@@ -148,10 +148,19 @@ Pass
 
 One pass reads every coupling once. All four partitions work in lock step on
 the same broadcast: for row group ``g`` from 0 to 7, for column group ``c``
-from 0 to 31, the top broadcasts the 16 positions of column group ``c`` and
-each partition applies them to the 16 rows of its row group ``g``. With
-``ROWS = 16`` rows accumulated per cycle a pass has 256 broadcast cycles,
-which run without a gap.
+from 0 to 31, and for row half ``r`` of 0 and 1, the top broadcasts the 16
+positions of column group ``c``, and each partition applies them to the
+eight rows ``16 * g + 2 * k + r`` (``k`` from 0 to 7) of its row group ``g``.
+Each coupling word is read once, at ``r = 0``, and its two rows are used in
+consecutive cycles. With ``ROWS = 8`` rows accumulated per cycle a pass has
+512 broadcast cycles, which run without a gap.
+
+``ROWS`` was set at the first synthesis. With 16 rows per cycle the partition
+synthesized to 40,684 instances and placed with 37,043, against the
+estimate of 24,000 and the range of 8 to 16 that the architecture accepts.
+Halving the rows halves the MAC slices' adder trees and keeps the memory map,
+and the count comes nearest the estimate at 8. A step then takes 512 cycles
+of coupling reads plus the turnaround.
 
 A pass reads state ``S(n)`` and computes both ``E(S(n))`` and ``S(n+1)``. The
 energy of a state is therefore known only at the end of the pass that reads
@@ -298,8 +307,139 @@ input register.
 
 The turnaround from the last coupling read of a pass to the first coupling
 read of the next is at most 32 cycles (``step_turnaround_cycles``, from the
-workload's mean pass length less 256). It is also at least long enough that
+workload's mean pass length less 512). It is also at least long enough that
 every returned position of the pass has been written before the next pass
 reads its column group. The step controller starts the next pass's broadcast
 only once the decision is made and the write staging of the position store
 is empty.
+
+Top units
+---------
+
+The core-domain logic of the top consists of four units beside the host
+units (AHB slave, clock-domain bridge and load stream). They reach the
+partitions only through the partition port registers, of which the top has
+one set per partition.
+
+==================== ==============================================================================
+unit                 function
+==================== ==============================================================================
+``step_ctrl``        core register decoder, run and pass sequencing, energy sum, decision, time and step bookkeeping, coefficient products, bank pointers, counters
+``position_store``   two ``sram_position`` macros, broadcast reads, write register and staging of returned positions, initial fill, POS readout
+``pump_table``       ``sram_pump`` holding ``a(t)``, read by the coefficient sequencer during a run and by the host while idle
+``best_vector``      capture of the broadcast signs, best vector, best energy and improvement count
+==================== ==============================================================================
+
+Partition port registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has its own output registers for ``dn_``, ``st_``, ``dc_``,
+``cfg_word`` and ``core_rst_n``, and its own input registers for ``up_`` and
+``up_energy``. During a run ``dn_`` carries the broadcast. While idle it
+carries the load stream's writes, with the low half of a beat going to the
+even partition of the pair. A partition's ``core_rst_n`` is a registered copy
+of the inverted core reset. The input registers of ``up_group`` and
+``up_data`` load only with ``up_valid`` and then hold, and serve as the
+staging entries of the position store. The energy input register holds its
+term in the same way until the sum is formed.
+
+Step controller
+~~~~~~~~~~~~~~~
+
+=========== ========================================================================================
+run state   action
+=========== ========================================================================================
+idle        BUSY is low. A START takes the configuration snapshot and moves to pending.
+pending     Waits three cycles, then until the load stream is empty and not armed.
+fill        The initial fill and the run-start coefficient set proceed together. The initial pass launches when both are done.
+broadcast   256 broadcast reads, row group major.
+drain       Waits for the decision, an empty staging and all four row group 7 returns, then launches the next pass or ends the run.
+=========== ========================================================================================
+
+The three-cycle wait in pending is there because one CTRL write may carry
+both ARM and START, and the load stream needs that long to show ARMED.
+
+At each launch the controller forms the candidates for the following pass.
+The accept candidate steps from ``t + d`` (saturated) with ``d`` or the grown
+step, and the reject candidate steps from the checkpoint time with
+``max(h / 2, dt_min)``. The coefficient sequencer then reads the two pump
+entries and forms the six products on one radix-4 shift-and-add multiplier,
+nine cycles per product. Both sets are ready about 60 cycles into the
+pass. At run start the accept set is formed for ``t = 0`` and ``dt_init`` and
+is ready after about 32 cycles, alongside the 32-cycle fill.
+
+The decision cycle writes the next pass's kind, time, step, producing step
+and coefficients, and the bank pointers that take effect at the next launch.
+The pointers are also applied at the end of a run, which leaves POS reading
+the checkpoint of the final decision. The limit and the accept and reject
+counts are updated one cycle after the decision from the registered outcome,
+to keep them off the accept net. NPASS and the run of accepts are updated in
+the decision cycle because a launch may follow in the next cycle.
+
+Register reads answer one cycle after ``c_request``, PUMP and POS accesses
+three cycles after it.
+
+Position store
+~~~~~~~~~~~~~~
+
+A broadcast read addresses ``32 * current + c`` in both macros, and the read
+data goes straight to the ``dn_data`` output registers and to the best
+vector capture. A POS read addresses ``32 * checkpoint + m / 4`` and enables
+only the macro that holds word ``m``.
+
+One write register feeds both macros, and the two halves of a column group
+are written in the same cycle. Each partition has one staging entry, and the
+lowest-numbered partition with a waiting return is written next. The write
+bank is loaded at pass start. Because there is one entry per partition, a
+partition's returns must be at least four cycles apart. Within a pass they
+are 32 cycles apart. The initial fill writes one column group per cycle from the
+generator through the same register.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate below also opens while ``core_rst`` is active, and its test
+enable is ``scan_en``.
+
+============================= ===== ======================================================
+gated registers               flops enable
+============================= ===== ======================================================
+configuration snapshot        177   START taken
+``dn_data``, per partition    128   broadcast, or a load write to the partition
+``up_`` input, per partition  131   ``up_valid`` at the partition pin
+position write register       135   fill, or a staged return waiting
+candidate signs, per column   16    broadcast of row group 0 for that column group
+best vector                   512   an accept that improves the best energy
+============================= ===== ======================================================
+
+Pass loop budget
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the last broadcast of a pass at the partition pins. A partition
+reads its coupling SRAMs a fixed number of cycles after a broadcast reaches
+its pins, so the distance from the last coupling read of one pass to the
+first of the next equals the distance between the broadcasts at the pins.
+The table takes the latest row group 7 return that a partition may send, in
+cycle 24, and assumes that the energy term leaves by then as well.
+
+===== ================================================================================================
+cycle registers loaded at the start of the cycle
+===== ================================================================================================
+0     last broadcast of the pass (row group 7, column group 31) in the ``dn_`` output registers
+24    row group 7 positions and the energy term in the partition output registers
+25    top input registers of all four partitions
+26    sum register (``2E``), and partition 0's column group in the position write register
+27    decision register, partition 1 in the write register (partition 0 is now in both macros)
+28    ``dc_valid`` in the ``dc_`` output registers, partition 2 in the write register
+29    partition 3 in the write register, staging empty and the launch condition met
+30    pass start and the first broadcast index in the step controller, partition 3 written to the macros
+31    ``st_valid`` in the ``st_`` output registers, and the macros read column group 0 of the new current bank
+32    first broadcast of the next pass in the ``dn_`` output registers
+===== ================================================================================================
+
+In general the first broadcast of the next pass follows the last broadcast
+by ``max(R + 8, E + 6)`` cycles, where ``R`` and ``E`` are the cycles in
+which the last row group 7 return and the last energy term leave the
+partitions. At the limit of 24 cycles for both, a pass takes 287 cycles from
+its first coupling read to the next pass's first, 31 cycles above its 256
+reads.
