@@ -22,25 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "fab_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sbe_tb",
-    "files": ["tb/sbe_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "files": [
+      "tb/sbe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rollback",
+      "+test=backtoback",
+      "+test=walls",
+      "+test=hostcases",
+      "+test=resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sbe.py",
-  "macros": ["sbe_partition", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "sbe_partition",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbe_engine/config.mk", "sdc": ["constraints/sbe_engine.func.sdc"]},
-  "goal": {"figure": "step_turnaround_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sbe_engine/config.mk",
+    "sdc": [
+      "constraints/sbe_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "step_turnaround_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,9 +11,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sbe_tb",
     "files": [
@@ -30,18 +38,43 @@
       "rtl/sbe_engine.sv",
       "tb/sbe_tb.sv"
     ],
-    "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rollback",
+      "+test=backtoback",
+      "+test=walls",
+      "+test=hostcases",
+      "+test=resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sbe.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbe_partition/config.mk", "sdc": ["constraints/sbe_partition.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sbe_partition/config.mk",
+    "sdc": [
+      "constraints/sbe_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,12 +28,15 @@ module part_seq (
   output logic         broadcast_self,
   output logic [2:0]   broadcast_group,
   output logic [4:0]   broadcast_column,
+  output logic         broadcast_odd,
   output logic [127:0] broadcast_data,
   output logic [127:0] positions,
 
   output logic         load_valid,
+  output logic         load_odd,
   output logic         sum_valid,
   output logic         accumulate,
+  output logic         accumulate_odd,
   output logic         first_column,
   output logic         group_end,
   output logic [2:0]   end_group,
@@ -123,18 +126,20 @@ module part_seq (
   // coupling memories
   assign broadcast_valid = dn_valid_q & !dn_kind_q & !rst;
   assign broadcast_self = dn_self_q;
-  assign broadcast_group = dn_addr_q[7:5];
-  assign broadcast_column = dn_addr_q[4:0];
+  assign broadcast_group = dn_addr_q[8:6];
+  assign broadcast_column = dn_addr_q[5:1];
+  assign broadcast_odd = dn_addr_q[0];
   assign broadcast_data = dn_data_q;
 
+  // a coupling word is read once, at the even row of its column group
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       coupling_write[k] = dn_valid_q & dn_kind_q & !rst & (dn_addr_q[9:8] == 2'(k / 2));
-      coupling_enable[k] = broadcast_valid | coupling_write[k];
+      coupling_enable[k] = (broadcast_valid & !broadcast_odd) | coupling_write[k];
     end
   end
 
-  assign coupling_address = dn_addr_q[7:0];
+  assign coupling_address = dn_kind_q ? dn_addr_q[7:0] : dn_addr_q[8:1];
   assign coupling_data = dn_data_q;
 
   // broadcast positions, scaled signs in discrete mode
@@ -153,6 +158,7 @@ module part_seq (
   logic [2:0] group_load;
   logic       first_sum;
   logic       last_sum;
+  logic       odd_sum;
   logic [2:0] group_sum;
 
   always_ff @(posedge clk) begin
@@ -170,12 +176,15 @@ module part_seq (
 
   always_ff @(posedge clk) begin
     first_load <= broadcast_column == 5'd0;
-    last_load <= broadcast_column == 5'd31;
+    last_load <= broadcast_column == 5'd31 && broadcast_odd;
+    load_odd <= broadcast_odd;
     group_load <= broadcast_group;
     first_sum <= first_load;
     last_sum <= last_load;
+    odd_sum <= load_odd;
     group_sum <= group_load;
     first_column <= first_sum;
+    accumulate_odd <= odd_sum;
   end
 
   assign group_end = sum_valid & last_sum;

@@ -38,8 +38,8 @@ module sbe_partition (
   output logic [7:0]   scan_out
 );
 
-  localparam int ROWS = 16;
-  localparam int SLICES = ROWS / 2;
+  localparam int ROWS = 8;
+  localparam int SLICES = ROWS;
 
   logic         rst;
   logic [7:0]   coupling_enable;
@@ -50,11 +50,14 @@ module sbe_partition (
   logic         broadcast_self;
   logic [2:0]   broadcast_group;
   logic [4:0]   broadcast_column;
+  logic         broadcast_odd;
   logic [127:0] broadcast_data;
   logic [127:0] positions;
   logic         load_valid;
+  logic         load_odd;
   logic         sum_valid;
   logic         accumulate;
+  logic         accumulate_odd;
   logic         first_column;
   logic         group_end;
   logic [2:0]   end_group;
@@ -93,11 +96,14 @@ module sbe_partition (
     .broadcast_self   (broadcast_self),
     .broadcast_group  (broadcast_group),
     .broadcast_column (broadcast_column),
+    .broadcast_odd    (broadcast_odd),
     .broadcast_data   (broadcast_data),
     .positions        (positions),
     .load_valid       (load_valid),
+    .load_odd         (load_odd),
     .sum_valid        (sum_valid),
     .accumulate       (accumulate),
+    .accumulate_odd   (accumulate_odd),
     .first_column     (first_column),
     .group_end        (group_end),
     .end_group        (end_group),
@@ -110,8 +116,9 @@ module sbe_partition (
   );
 
   // coupling memories and their mac slices
-  logic [ROWS-1:0][16:0] field;
-  logic [ROWS-1:0][10:0] sign_field;
+  // both rows of every slice
+  logic [2*SLICES-1:0][16:0] field;
+  logic [2*SLICES-1:0][10:0] sign_field;
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     logic [63:0] couplings;
@@ -126,17 +133,19 @@ module sbe_partition (
     );
 
     mac_slice u_mac (
-      .clk          (core_clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .load_valid   (load_valid),
-      .sum_valid    (sum_valid),
-      .accumulate   (accumulate),
-      .first_column (first_column),
-      .positions    (positions),
-      .couplings    (couplings),
-      .field        (field[2 * k +: 2]),
-      .sign_field   (sign_field[2 * k +: 2])
+      .clk            (core_clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .load_valid     (load_valid),
+      .load_odd       (load_odd),
+      .sum_valid      (sum_valid),
+      .accumulate     (accumulate),
+      .accumulate_odd (accumulate_odd),
+      .first_column   (first_column),
+      .positions      (positions),
+      .couplings      (couplings),
+      .field          (field[2 * k +: 2]),
+      .sign_field     (sign_field[2 * k +: 2])
     );
   end
 
@@ -168,6 +177,7 @@ module sbe_partition (
     .broadcast_self      (broadcast_self),
     .broadcast_group     (broadcast_group),
     .broadcast_column    (broadcast_column),
+    .broadcast_odd       (broadcast_odd),
     .broadcast_data      (broadcast_data),
     .group_end           (group_end),
     .end_group           (end_group),

@@ -7,6 +7,7 @@ module update_unit (
   input  logic                broadcast_self,
   input  logic [2:0]          broadcast_group,
   input  logic [4:0]          broadcast_column,
+  input  logic                broadcast_odd,
   input  logic [127:0]        broadcast_data,
   input  logic                group_end,
   input  logic [2:0]          end_group,
@@ -190,8 +191,8 @@ module update_unit (
     .gated_clk   (capture_clk_odd)
   );
 
-  // state reads in the second half of the sweep, one spin per column
-  assign state_read = broadcast_valid & broadcast_column[4];
+  // state reads in the second half of the sweep, one spin per column group
+  assign state_read = broadcast_valid & !broadcast_odd & broadcast_column[4];
   assign state_read_address = {broadcast_group, broadcast_column[3:0]};
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "scripts" / "xprop_harness.sv"
-ICG_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
 def fail(message):
@@ -47,13 +46,13 @@ def main():
         rtl = [Path(name) for name in design["files"]]
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read the file list of {args.design}: {error}")
-    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    models = sorted(Path("sim").glob("*.v")) + [flow_home / ICG_MODEL]
+    # sim/ holds the SRAM models and the clock gate's model
+    models = sorted(Path("sim").glob("*.v"))
     missing = [str(path) for path in [HARNESS] + rtl + models if not path.is_file()]
     if missing:
         fail("missing files: " + " ".join(missing))
-    if len(models) < 2:
-        fail("no SRAM models in sim/")
+    if not any(path.name.startswith("ICG") for path in models) or len(models) < 4:
+        fail("sim/ lacks the SRAM or clock gate models")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

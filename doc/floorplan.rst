@@ -1,0 +1,370 @@
+Floorplan
+=========
+
+Partition floorplan and budgets
+-------------------------------
+
+The partition is laid out in its own frame with the pin edge in the north,
+which faces the spine at the top. The eight coupling SRAMs fill the south
+two thirds of the block in two rows of four, and the control band across the
+north holds the update unit, the state SRAM, the sequencer and the port
+registers. Broadcast positions enter from the north and run down two
+vertical MAC channels, each between a facing pair of SRAMs.
+
+Outline
+~~~~~~~
+
+The outline is sized from the synthesized netlist at 56 % utilization. The
+macro areas are those of their abstracts.
+
+=============================================== ==============
+item                                            value
+=============================================== ==============
+standard cells after synthesis                  35,933
+standard-cell area after synthesis              4,564 um2
+coupling SRAMs, 8 x 16.72 um x 42.00 um         5,618 um2
+state SRAM, 8.36 um x 33.60 um                  281 um2
+core area needed at 56 %                        18,684 um2
+die                                             144.72 um x 129.60 um
+core                                            144.288 um x 129.06 um
+core area and utilization at synthesis          18,622 um2, 56.2 %
+width to height                                 1.117
+=============================================== ==============
+
+The die width is a multiple of 0.432 um and its height a multiple of
+2.16 um, so that the grids of the sites (0.054 um), the rows (0.27 um) and
+the M4 and M5 tracks (0.048 um) all end on the die edges. The core is inset by four
+sites at the sides and one row at the top and bottom, which keeps the
+followpin rails inside the die. Scan flops, taps and the placement repair
+raise the utilization to about 57.5 % at placement. The floorplan check
+fails when the synthesized netlist drifts more than two points from 56 %,
+which is when the outline must be derived again.
+
+Macros
+~~~~~~
+
+SRAM ``k`` is the macro of ``g_slice[k]``. The columns are numbered from
+the west and the rows from the south.
+
+======== ======== ======== ===========
+SRAM     column   row      orientation
+======== ======== ======== ===========
+0        0        1        MY
+1        1        1        R0
+2        2        1        MY
+3        3        1        R0
+4        0        0        MY
+5        1        0        R0
+6        2        0        MY
+7        3        0        R0
+state    3        band     R0
+======== ======== ======== ===========
+
+All SRAM pins are on the left edge of the master, in M4. The left SRAM of
+each pair is mirrored so that both SRAMs of a pair face the channel between
+them. SRAMs 1 and 2 stand back to back in the middle without a channel. The
+outer columns touch the west and east core edges, and the south row touches
+the south core edge, because rows narrower than 14 um beside a macro get no
+tap cells. The two rows of SRAMs abut, so each channel runs without a break
+from the south edge into the control band. The four columns take 66.88 um,
+and the two channels share the rest of the core width, 38.70 um each.
+
+Each macro origin is placed on a multiple of the M4 pitch (0.048 um), which
+puts every SRAM pin on an M4 track. The south row therefore starts at
+0.288 um, one M4 pitch above the core edge rounded up, and the north row at
+42.288 um. The state SRAM stands on top of SRAM 3 at the east end of the
+band, with its pins facing west toward the update unit.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 2.16 um to the sides and 1.08 um above and below every macro,
+and each macro instance carries the same halo. The halo leaves room for the
+router to reach the pins and for the hold buffers that the SRAM inputs need
+at every corner. A soft placement blockage, 5.4 um wide and as tall as the
+state SRAM, lies west of the halo of the state SRAM's pin edge. Global
+placement leaves it empty, so the late change to the update unit's last
+stage (about 300 instances) has free area beside the registers that drive
+the SRAM's write data.
+
+Pins
+~~~~
+
+Every signal pin is on the north edge, in M5, spread evenly along the edge
+with four extra tracks between groups. The groups follow the data flow from
+west to east.
+
+===== ================================================================== ====
+group ports                                                              pins
+===== ================================================================== ====
+1     ``scan_en scan_mode scan_in``                                      10
+2     ``core_rst_n dc_valid dc_accept st_valid st_initial st_restore``   22
+      ``cfg_word``
+3     ``st_p st_q st_r``                                                 48
+4     ``dn_valid dn_kind dn_self dn_addr dn_data``                       141
+5     ``core_clk``                                                       1
+6     ``up_valid up_group up_energy_valid up_energy up_data``            151
+7     ``scan_out``                                                       8
+===== ================================================================== ====
+
+The broadcast group lies over the middle of the block, above both channels,
+and the results lie over the east half, next to the update unit and the
+state SRAM. Bits of a bus are placed in ascending order from west to east.
+
+Power grid
+~~~~~~~~~~
+
+========================= ======== ========= ========= ==========
+shape                     layer    width     pitch     direction
+========================= ======== ========= ========= ==========
+followpin rails           M1, M2   0.018 um  0.54 um   horizontal
+core straps               M5       0.12 um   5.4 um    vertical
+core straps and pins      M6       0.288 um  5.4 um    horizontal
+SRAM straps               M5       0.12 um   2.7 um    vertical
+========================= ======== ========= ========= ==========
+
+The VDD and VSS pins of both SRAM masters are M4 rails across the whole
+macro. The SRAM straps cross them at twice the density of the core straps
+and connect to the M6 straps above. The M6 straps are the supply pins of the
+partition. Signals route on M2 to M6 and nothing is drawn above M6, which
+belongs to the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered on both sides of the boundary. A port path is
+therefore the clock-to-output of a register on one side, wire and buffers on
+both sides, and the setup time of a register on the other. The period is
+943 ps, and the setup uncertainty of 25 ps is taken once, by the side that
+captures. The top's side of each path crosses the channel and part of the
+spine from registers that serve one partition each, while the partition's
+port registers sit in the control band next to the pins. The top's side is
+the longer one, so it gets 60 % of the period.
+
+============ ======= ===================== ===================== =================
+mode         period  input delay, max/min  output delay, max/min partition's share
+============ ======= ===================== ===================== =================
+func         943 ps  566 ps / 0 ps         566 ps / 0 ps         352 ps
+shift        10 ns   6,000 ps / 0 ps       6,000 ps / 0 ps       3,975 ps
+============ ======= ===================== ===================== =================
+
+The partition's share is the period less the top's share and the setup
+uncertainty. The minimum delays of 0 ps mean that neither side may change
+data before the mean clock arrival, and the hold uncertainty of 8 ps is
+left to the capturing side. Both budgets count from the mean arrival of
+``core_clk`` at the partition's registers, through ``at_mean_arrival``, so
+after the tree is built the top balances its port registers to that mean.
+Every input has a budget, including ``core_rst_n`` (a registered signal
+from the top, synchronous to ``core_clk``), the scan ports, and the bits of
+``cfg_word`` that this revision does not read. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+Both modes derate cells and nets by 5 % early and late, and the SRAM delays
+by 10 %, since their views are typical only. In the functional mode
+``scan_en`` is held at 0, and in shift at 1, which selects the scan inputs
+and opens every clock gate. ``scan_mode`` is not read inside the partition.
+
+The implementation runs time the functional clock with ``scan_en`` free, so
+that the paths from each scan register to the next are repaired for hold
+in the same runs. The setup of ``scan_en`` itself is not timed there,
+because both sign-off modes hold it constant.
+
+Scan
+~~~~
+
+After floorplanning every ``DFFHQNx<n>`` is replaced by the ``SDFHx<n>`` of
+the same threshold voltage. Both have ``CLK``, ``D`` and ``QN``, so the
+functional netlist is unchanged. ``SE`` of every scan register is on
+``scan_en`` from then on, and the clock gates already take ``scan_en`` as
+their test enable. ``SDFHx1`` has only an inverted output, so the data is
+inverted at every stage of a chain.
+
+After the first global placement the registers are cut into eight vertical
+stripes of equal count, one chain each. A chain runs from ``scan_in[i]``
+down the west half of stripe ``i`` and back up the east half to
+``scan_out[i]``, so both of its ends lie near the pin edge. With 5,389 scan
+registers, the chains hold 673 or 674 registers. The list of each chain, in
+shift order, is written to ``scan_chains.rpt`` in the reports of the run.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make sbe_partition-check-floorplan`` reads the database after global
+placement and the flow settings of the partition, and fails unless:
+
+* the die equals the set outline, with a width to height ratio of 1.0 to 1.3,
+* the synthesized cells and macros fill 56 % of the core within two points,
+  and the placed cells no more than 66 %,
+* every SRAM has its planned orientation, column and row,
+* every macro has its halo and no row lies inside it,
+* every signal pin is on the north edge in M5,
+* each of the eight chains runs from ``scan_in[i]`` to ``scan_out[i]``
+  through ``SI`` pins, the chains differ by one register at most, every scan
+  register is in a chain and every ``SE`` is on ``scan_en``,
+* routing ends on M6 and no supply wire or pin lies above it.
+
+``CHECK_DB`` names another database or a DEF to check in its place.
+
+Top floorplan
+-------------
+
+The four partitions of ``sbe_engine`` stand in the corners of the die, and
+the top's own logic and SRAMs fill a horizontal spine between the lower and
+the upper pair. Partitions 0 and 1 lie below the spine in their own
+orientation. Partitions 2 and 3 lie above it, mirrored about the x axis
+(MX), so that the north edge of every partition, which carries all of its
+signal pins, faces the spine. A narrow channel separates the west pair from
+the east pair.
+
+=========== ========== =========== ===============
+instance    corner     orientation origin
+=========== ========== =========== ===============
+``u_part0`` south-west R0          (0, 0)
+``u_part1`` south-east R0          (``x_E``, 0)
+``u_part2`` north-west MX          (0, ``y_N``)
+``u_part3`` north-east MX          (``x_E``, ``y_N``)
+=========== ========== =========== ===============
+
+Outline
+~~~~~~~
+
+The die follows the partition's abstract, of width ``w`` and height ``h``,
+and is computed by the flow each time it reads the abstract:
+
+* ``x_E = w + c``, rounded up to a multiple of 0.432 um, with the channel
+  ``c = 4.32 um``;
+* ``y_N = h + s``, rounded up to a multiple of 0.27 um, with the spine height
+  ``s = 48.6 um``;
+* the die is ``(x_E + w) x (y_N + h)``, and the core area is the die.
+
+0.432 um is the least common multiple of the site width (0.054 um) and the
+M5 pitch (0.048 um), so the east pair keeps its pins on the top's M5 tracks
+and its edges on site boundaries. 0.27 um is the row height. Mirroring
+about the x axis leaves the x position of every pin unchanged, so the upper
+pair needs no other alignment.
+
+The spine height is set by the pump SRAM, 42.0 um high, with a row halo of
+1.08 um above and below it, which gives 44.16 um. 48.6 um (180 rows)
+leaves about 2 um more at each end, so that the pump SRAM's placement halo
+stays clear of the partitions' own. The channel carries no logic. Its 4.32 um
+are exactly the row halo of the partitions on both sides (2.16 um each), so
+it has no rows, and only the M7 to M9 grid crosses it.
+
+For the partition outline of 144.72 x 129.60 um the figures are:
+
+=========================== ==================================
+quantity                    value
+=========================== ==================================
+die                         293.76 x 307.80 um
+spine                       129.60 to 178.20 um, 48.6 um high
+channels, 0 to 1 and 2 to 3 4.32 um
+``x_E``, ``y_N``            149.04 um, 178.20 um
+=========================== ==================================
+
+Spine
+~~~~~
+
+The host interfaces, ``cdc_bridge`` and the coupling load stream sit at the
+west end of the spine, where the placer keeps them near the host pins. The two position SRAMs
+stand at the centre of the spine, where the broadcast has the same distance
+to the pin fields of all four partitions. SRAM A is mirrored (MY) west of
+the centre line and SRAM B stands east of it, so that their pins, on the
+west edge of the master, face each other across a 10.8 um gap where the
+broadcast logic is placed. The pump SRAM stands 10.8 um west of
+SRAM A, mirrored, with its pins toward the step controller.
+
+================================= ====================== ============== ===========
+instance                          master                 size (um)      orientation
+================================= ====================== ============== ===========
+``u_position_store/u_sram_a``     ``fakeregfile_128x64`` 8.36 x 33.6    MY
+``u_position_store/u_sram_b``     ``fakeregfile_128x64`` 8.36 x 33.6    R0
+``u_pump_table/u_sram``           ``fakeram7_256x32``    8.36 x 42.0    MY
+================================= ====================== ============== ===========
+
+SRAM origins lie on a 0.432 um grid in x and a 2.16 um grid in y, so that
+their M4 pins stay on the M4 tracks and their edges on rows. Every macro
+has a placement halo of 2.16 um, which keeps cells off the partitions' pin
+edges and leaves each SRAM pin room for its hold buffers.
+
+Host pins
+~~~~~~~~~
+
+All 383 signal pins of the top, clocks and resets included, are on the west
+edge, within the spine and at least 2.16 um from the partitions, which
+gives 44.28 um of edge. The edge beside the partitions leads nowhere below
+M7. The pins use M4 and M6 at a spacing of at least two tracks, which
+offers 806 places. The I/O placer orders them after the first global
+placement, nearest to the registers that they serve.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid extends the common grid of the spine with a mesh over the
+whole die. M8 and M9 carry only power.
+
+===== =========== ========== =================== ==========================================
+layer direction   width (um) pitch, one net (um) extent
+===== =========== ========== =================== ==========================================
+M1    horizontal  0.018      0.54                rails of the spine's rows
+M2    horizontal  0.018      0.54                rails of the spine's rows
+M5    vertical    0.12       5.4                 spine; 2.7 over the SRAMs
+M6    horizontal  0.288      5.4                 spine
+M7    vertical    0.544      10.8                whole die
+M8    horizontal  1.6        8.0                 whole die
+M9    vertical    1.6        8.0                 whole die, block pins
+===== =========== ========== =================== ==========================================
+
+The partitions' supply pins are M6 rails across the whole block. The M7
+straps of the mesh cross them, and a macro grid adds the M6 to M7 vias
+there. The SRAMs' M4 rails are crossed by their own M5 straps. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+a cut pitch of 0.114 um, because the default arrays break the deck's cut
+spacing. The platform gives M8 and M9 no resistance, so the flow sets the
+extraction rules' values (8.4e-3 and 8.9e-3) before its own drop analysis.
+
+The top is fed at supply bumps on a 40 um pitch for each rail, VDD at
+(20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um, each pad 16 um
+square. Sign-off takes each bump as three points on every M9 strap of its
+rail under the pad. ``make sbe_engine-bumps`` writes these points from the
+floorplan database into ``flow/sbe_engine/power_sources.toml``, which the
+sign-off configuration of the top includes. The static drop budget of the top is
+2.25 % of the supply, with 0.75 % inside each partition. Each coupling
+SRAM is taken at 2.5 mW and every other SRAM at 1.5 mW.
+
+Clock tree
+~~~~~~~~~~
+
+The partitions stay on the tree as macro sinks, and the tree builder
+balances them against the insertion delay of their Liberty view
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``). The
+SRAMs' clock pins are taken off the clock net before the tree is built and
+joined to the nearest ungated leaf of the register tree afterwards, so
+that they are clocked with the registers that talk to them. The port
+budgets are read again against the built tree before timing repair.
+
+Checks
+~~~~~~
+
+``scripts/check_targets.tcl`` checks each level's placed or routed database
+for the targets that sign-off does not measure. ``make
+sbe_engine-check-targets`` runs it on both levels after placement, and
+with ``CHECK_STAGE=6_final`` after routing. It fails on any violation and
+when the database or a figure cannot be read. The partition is sized for
+56 % at synthesis, and scan, taps, repair and the tree raise that, so a
+placed or routed partition may reach 66 %. One under 54 % was sized too
+large.
+
+=============================== ========= ==============================================
+check                           level     limit
+=============================== ========= ==============================================
+SLVT share of cells             both      at most 32 % (taps, fill and decap left out)
+utilization                     partition 54 % to 66 % (cells, taps and macros over core)
+width to height                 partition 1.0 to 1.3
+channel between neighbours      top       0 to 10 um
+partition corners, orientation  top       as in the first table
+partition signal pins           top       all on the edge that faces the spine
+host pins                       top       all on the west edge, within the spine
+=============================== ========= ==============================================

@@ -1,0 +1,5 @@
+# Setup is repaired once on the placed netlist, ahead of legalization. Hold
+# waits for the clock tree.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper -setup

@@ -1,0 +1,54 @@
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+
+export DESIGN_NAME = sbe_engine
+export DESIGN_NICKNAME = sbe_engine
+
+# design files, as listed for sign-off, less the partition's own units
+# The partition is read from its Liberty view as a black box. The clock gate
+# wrapper is on both lists, and the top uses it too.
+LIST_FILES := python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+ENGINE_FILES := $(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/sbe_engine.json)
+PARTITION_FILES := $(filter-out rtl/clock_gate.sv,$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/sbe_partition.json))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out $(PARTITION_FILES),$(ENGINE_FILES)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sbe_engine.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# partition views, one Liberty file a corner
+PARTITION_VARIANT ?= base
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/sbe_partition/$(PARTITION_VARIANT)/results
+export PARTITION_LEF = $(PARTITION_VIEWS)/sbe_partition.lef
+PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/sbe_partition_slow.lib
+PARTITION_FAST_LIB = $(PARTITION_VIEWS)/sbe_partition_fast.lib
+
+# macros
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+include $(LEVEL_DIR)/floorplan.mk
+include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# The common corner lists add every macro view to both corners. The
+# partition has a view for each corner, so the fast list takes its own.
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+
+# Host pins are limited to the west end of the spine, which the common pin
+# order cannot express.
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+
+# The partitions must stay on the tree, so the top takes its own copy of the
+# common pre-tree hook.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+
+# M8 and M9 get their resistance before the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl

@@ -1,0 +1,38 @@
+include = "signoff/sbe_partition.limits.toml"
+name = "sbe_partition-$variant"
+design = "designs/sbe_partition.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/sbe_partition/$variant/results/1_synth.v"
+odb = "build/sbe_partition/$variant/results/6_final.odb"
+gds = "build/sbe_partition/$variant/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbe_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbe_partition.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; functional mode holds scan_en and scan_mode at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_word"]
+reason = "cfg_word bits 15:14 carry the wall code of the late change and bits 13:1 are reserved; the base revision reads bit 0 only"
