@@ -50,9 +50,14 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # The SRAM views are typical only, so their own delays get twice the derate.
-foreach macro {fakeregfile_128x64 fakeram7_256x32} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+# The coupling SRAMs are seen only where the partitions are read as RTL
+# netlists (the early run); with the partition views they are inside them.
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram_256x64} {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
 }
 
 # port groups

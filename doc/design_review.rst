@@ -8,7 +8,7 @@ be shown with a failing case, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R14 come from the first review of the
 plan, R15 to R18 from a second reading, and R19 onward from working the open
 cases through the specification while it was written. Bench runs are named
-by their ``+test=`` argument (:doc:`verification`).
+by their ``+test=`` argument (see the verification plan).
 
 Findings
 --------

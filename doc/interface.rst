@@ -4,7 +4,7 @@ Interface reference
 This chapter gives what is seen at the ports and registers of ``sbe_engine``
 and of its partition, ``sbe_partition``. Cycle numbers count edges of the
 named clock. The algorithm and number formats are those of the engine
-specification (:doc:`plan`).
+specification.
 
 Engine ports
 ------------

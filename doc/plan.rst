@@ -12,7 +12,7 @@ the SS corner (0.63 V, 100 C), and the flow is OpenROAD-flow-scripts with the
 project's own hook scripts.
 
 The ports, the register map and the behaviour seen at them are specified in
-the interface reference (:doc:`interface`). The reference model in ``model/``
+the interface reference. The reference model in ``model/``
 implements this chapter bit for bit.
 
 Algorithm
@@ -271,12 +271,18 @@ address ``32 * bank + c``. Three bank pointers name the checkpoint bank, the
 current bank (broadcast) and the next bank (written). The fourth bank is
 spare. A run starts with current 0, next 1 and checkpoint 3.
 
-======== ========================================================================== ==================================
-outcome  pointers at the next pass start                                            partition
-======== ========================================================================== ==================================
-accept   checkpoint <- current, current <- next, next <- lowest bank not in these two checkpoint slot <- candidate slot
-reject   current <- checkpoint, next unchanged                                      next pass is a restore pass
-======== ========================================================================== ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - pointers at the next pass start
+     - partition
+   * - accept
+     - checkpoint <- current, current <- next, next <- lowest bank not in these two
+     - checkpoint slot <- candidate slot
+   * - reject
+     - current <- checkpoint, next unchanged
+     - next pass is a restore pass
 
 After a reject the current pointer equals the checkpoint pointer for one
 pass. The write bank of a pass is fixed at its start and travels with each row
@@ -352,7 +358,7 @@ run state   action
 idle        BUSY is low. A START takes the configuration snapshot and moves to pending.
 pending     Waits three cycles, then until the load stream is empty and not armed.
 fill        The initial fill and the run-start coefficient set proceed together. The initial pass launches when both are done.
-broadcast   256 broadcast reads, row group major.
+broadcast   512 broadcast reads, row group major, row half minor.
 drain       Waits for the decision, an empty staging and all four row group 7 returns, then launches the next pass or ends the run.
 =========== ========================================================================================
 
@@ -382,7 +388,8 @@ three cycles after it.
 Position store
 ~~~~~~~~~~~~~~
 
-A broadcast read addresses ``32 * current + c`` in both macros, and the read
+A broadcast read addresses ``32 * current + c`` in both macros, in both
+cycles of the column group,, and the read
 data goes straight to the ``dn_data`` output registers and to the best
 vector capture. A POS read addresses ``32 * checkpoint + m / 4`` and enables
 only the macro that holds word ``m``.
@@ -392,7 +399,7 @@ are written in the same cycle. Each partition has one staging entry, and the
 lowest-numbered partition with a waiting return is written next. The write
 bank is loaded at pass start. Because there is one entry per partition, a
 partition's returns must be at least four cycles apart. Within a pass they
-are 32 cycles apart. The initial fill writes one column group per cycle from the
+are 64 cycles apart. The initial fill writes one column group per cycle from the
 generator through the same register.
 
 Clock gates
@@ -425,7 +432,7 @@ cycle 24, and assumes that the energy term leaves by then as well.
 ===== ================================================================================================
 cycle registers loaded at the start of the cycle
 ===== ================================================================================================
-0     last broadcast of the pass (row group 7, column group 31) in the ``dn_`` output registers
+0     last broadcast of the pass (row group 7, column group 31, row half 1) in the ``dn_`` output registers
 24    row group 7 positions and the energy term in the partition output registers
 25    top input registers of all four partitions
 26    sum register (``2E``), and partition 0's column group in the position write register
@@ -440,6 +447,7 @@ cycle registers loaded at the start of the cycle
 In general the first broadcast of the next pass follows the last broadcast
 by ``max(R + 8, E + 6)`` cycles, where ``R`` and ``E`` are the cycles in
 which the last row group 7 return and the last energy term leave the
-partitions. At the limit of 24 cycles for both, a pass takes 287 cycles from
-its first coupling read to the next pass's first, 31 cycles above its 256
-reads.
+partitions. At the limit of 24 cycles for both, a pass takes 543 cycles from
+its first coupling read to the next pass's first, 31 cycles above its 512
+reads. The partitions return row group 7 after 18 cycles and the energy term
+after 6, so a pass takes 538 cycles (the workload run measures 538.01).

@@ -36,3 +36,21 @@ reason = "scan chains are stitched after global placement; functional mode holds
 what = "unread_input"
 names = ["cfg_word"]
 reason = "cfg_word bits 15:14 carry the wall code of the late change and bits 13:1 are reserved; the base revision reads bit 0 only"
+
+# port budgets: every port is registered on both sides, and the top's side
+# of each path gets 60 % of the period (derived in the floorplan document)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
