@@ -59,12 +59,14 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=rollback",
-      "+test=backtoback",
-      "+test=walls",
-      "+test=hostcases",
-      "+test=resets"
+      "+test=workload +phase_ps=0",
+      "+test=rollback +phase_ps=1130 +seed=2",
+      "+test=backtoback +phase_ps=2270 +seed=3",
+      "+test=walls +phase_ps=410 +seed=4",
+      "+test=hostcases +phase_ps=3050 +seed=5",
+      "+test=resets +phase_ps=1770 +seed=6",
+      "+test=resets +phase_ps=3590 +seed=7",
+      "+test=resets +phase_ps=2630 +seed=8 +core_period_ns=1.25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,6 +25,7 @@
   "bench": {
     "top": "sbe_tb",
     "files": [
+      "sim/fakeram7_256x32.v",
       "rtl/sync_cell.sv",
       "rtl/sram_position.sv",
       "rtl/sram_pump.sv",
@@ -48,12 +49,14 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=rollback",
-      "+test=backtoback",
-      "+test=walls",
-      "+test=hostcases",
-      "+test=resets"
+      "+test=workload +phase_ps=0",
+      "+test=rollback +phase_ps=1130 +seed=2",
+      "+test=backtoback +phase_ps=2270 +seed=3",
+      "+test=walls +phase_ps=410 +seed=4",
+      "+test=hostcases +phase_ps=3050 +seed=5",
+      "+test=resets +phase_ps=1770 +seed=6",
+      "+test=resets +phase_ps=3590 +seed=7",
+      "+test=resets +phase_ps=2630 +seed=8 +core_period_ns=1.25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,3 +41,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains 8 to 15 are stitched after global placement; functional mode holds scan_en and scan_mode at 0"
+
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["to_config & f_busy", "PHASE_HOLD: begin", "if (!f_busy) begin"]
+reason = "the bridge clears queued and waiting in the cycle in which it answers, so f_busy is low whenever the slave can take an address phase; a configuration write that meets a crossing START is held in the START's own data phase, which ends only after the core has taken the snapshot"
+
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "the phase register is reset and only ever loaded with its six named codes"
+
+[[coverage.exclude]]
+module = "load_stream"
+text = ["if (push) begin", "if (take_head) begin"]
+reason = "a run leaves pending only once the load is disarmed and the write path is empty, and ARM is refused while a run is going, so no beat reaches the pin register while run_active is high and the skid buffer never fills"
+
+[[coverage.exclude]]
+module = "step_ctrl"
+text = ["coef_t_a <= time_sum[32]"]
+reason = "a run makes at most 65,536 passes with steps of at most 0xFFFF, so t + d stays at or below 0xFFFF0000 and never carries out of 32 bits"

@@ -22,8 +22,6 @@ module sbe_tb;
   localparam logic [11:0] ADDR_IRQ_EN = 12'h010;
   localparam logic [11:0] ADDR_CONFIG = 12'h020;
   localparam logic [11:0] ADDR_A0 = 12'h024;
-  localparam logic [11:0] ADDR_C0 = 12'h028;
-  localparam logic [11:0] ADDR_DT_INIT = 12'h02C;
   localparam logic [11:0] ADDR_PASSES = 12'h040;
   localparam logic [11:0] ADDR_SEED = 12'h048;
   localparam logic [11:0] ADDR_NPASS = 12'h080;
@@ -47,7 +45,7 @@ module sbe_tb;
   // record layout written by tests/gen_cases.py
   localparam int REC_PROBLEM = 0;
   localparam int REC_PUMP = 1;
-  localparam int REC_EXTRA = 192;
+  localparam int REC_COUNT = 2;
 
   // run options
   string test_name;
@@ -66,8 +64,10 @@ module sbe_tb;
 
   initial begin
     core_clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.943;
+    // +core_period_ns slows the core clock for one run and wins over the +period_ns added after it
+    if (!$value$plusargs("core_period_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 0.943;
     core_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     core_low_ns = period_ns - core_high_ns;
     forever begin
@@ -137,7 +137,12 @@ module sbe_tb;
   );
 
   // reporting
+  logic finished;
+
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -146,6 +151,8 @@ module sbe_tb;
   endtask
 
   task automatic fail(input string message);
+    if (finished)
+      return;
     errors++;
     $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
     if (errors >= max_errors)
@@ -158,7 +165,7 @@ module sbe_tb;
 
   initial begin
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = 1000;
+      watchdog_us = 250;
     #(watchdog_us * 1000.0);
     fail("watchdog expired");
     finish_run();
@@ -227,7 +234,7 @@ module sbe_tb;
     return fab_low_edges >= 4;
   endfunction
 
-  // bus: another slave answers transfers that do not select the engine
+  // the other slave on the bus answers transfers that do not select the engine
   logic data_ours;
   logic other_ready;
   int   other_waits;
@@ -255,7 +262,7 @@ module sbe_tb;
     other_ready = other_waits == 0;
   end
 
-  // ahb master: transfers of one burst are pipelined
+  // ahb master, pipelined within a burst
   logic [11:0] x_addr [BURST];
   logic        x_write [BURST];
   logic [2:0]  x_size [BURST];
@@ -323,9 +330,10 @@ module sbe_tb;
     ahb_hwdata = random32();
   endtask
 
-  // one master process serves every caller, so that the bus code exists once
-  logic        ahb_request;
-  logic        ahb_single_request;
+  // one master process serves every caller, so that the bus code exists once.
+  // The request flags start at 0 because gate simulation fills every other variable at random.
+  logic        ahb_request = 1'b0;
+  logic        ahb_single_request = 1'b0;
   logic [11:0] single_addr;
   logic        single_write;
   logic [2:0]  single_size;
@@ -444,7 +452,7 @@ module sbe_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  // ahb slave checks: response shape, idle ready, transfers addressed in reset
+  // ahb response checks
   logic mon_pending;
   logic mon_judged;
   logic mon_in_reset;
@@ -586,6 +594,10 @@ module sbe_tb;
     return cases[index * RECORD + (addr >= ADDR_POS ? 64 + (addr - ADDR_POS) / 4 : addr / 4)];
   endfunction
 
+  function automatic int passes(input int index);
+    return rec_reg(index, ADDR_PASSES);
+  endfunction
+
   task automatic read_cases();
     for (int i = 0; i < RECORDS * RECORD; i++)
       cases[i] = 32'hDEAD_BEEF;
@@ -623,7 +635,7 @@ module sbe_tb;
   // register helpers
   task automatic write_config(input int index);
     for (int i = 0; i < 11; i++) begin
-      written_config[i] = rec(index, 8 + i);
+      written_config[i] = rec_reg(index, ADDR_CONFIG + 4 * i);
       write_ok(ADDR_CONFIG + 4 * i, written_config[i]);
     end
   endtask
@@ -790,8 +802,8 @@ module sbe_tb;
       x_write[1 + i] = 1'b1;
       x_size[1 + i] = 3'd2;
       x_other[1 + i] = 1'b0;
-      x_wdata[1 + i] = rec(index, 8 + i);
-      written_config[i] = rec(index, 8 + i);
+      x_wdata[1 + i] = rec_reg(index, ADDR_CONFIG + 4 * i);
+      written_config[i] = rec_reg(index, ADDR_CONFIG + 4 * i);
     end
     ahb_run();
     if (x_error[0])
@@ -802,11 +814,11 @@ module sbe_tb;
     start_cycle = x_done_cycle[0];
   endtask
 
-  task automatic wait_done(input int passes);
+  task automatic wait_done(input int pass_count);
     logic [31:0] status;
     int          limit;
 
-    limit = (passes + 4) * PASS_READS / 2 + 1000;
+    limit = (pass_count + 4) * PASS_READS / 2 + 1000;
     if (irq_enabled) begin
       for (int i = 0; i < limit && !s_irq_done; i++)
         @(posedge fab_clk);
@@ -839,8 +851,8 @@ module sbe_tb;
 
     mismatches = 0;
     read_ok(ADDR_NPASS, data);
-    if (data !== rec(index, 8 + 8) + 1)
-      fail($sformatf("%s: NPASS %0d is not PASSES + 1 = %0d", what, data, rec(index, 8 + 8) + 1));
+    if (data !== passes(index) + 1)
+      fail($sformatf("%s: NPASS %0d is not PASSES + 1 = %0d", what, data, passes(index) + 1));
     for (logic [11:0] addr = ADDR_NPASS; addr <= ADDR_CKTIME; addr += 4) begin
       read_ok(addr, data);
       if (data !== rec_reg(index, addr)) begin
@@ -880,7 +892,7 @@ module sbe_tb;
     prepare(index, 0);
     write_config(index);
     start_run();
-    wait_done(rec(index, 8 + 8));
+    wait_done(passes(index));
     if (irq_enabled)
       clear_irq();
     check_results(index, what);
@@ -942,6 +954,7 @@ module sbe_tb;
 
   initial begin : main
     errors = 0;
+    finished = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -977,7 +990,6 @@ module sbe_tb;
     other_waits = 0;
     other_wait_max = 0;
     bus_noise = 1'b0;
-    ahb_request = 1'b0;
     mon_pending = 1'b0;
     mon_judged = 1'b0;
     mon_in_reset = 1'b0;

@@ -30,13 +30,13 @@
   endtask
 
   task automatic run_all_records(input int gap);
-    for (int i = 0; i < rec(0, 2); i++) begin
+    for (int i = 0; i < rec(0, REC_COUNT); i++) begin
       prepare(i, gap);
       run_record(i, $sformatf("%s case %0d", test_name, i));
     end
   endtask
 
-  // sustained workload: one load, a short and a long run on it
+  // sustained workload, a short and a long run on one load
   task automatic test_workload();
     longint short_cycles;
     longint long_cycles;
@@ -50,7 +50,7 @@
 
     write_config(0);
     start_run();
-    wait_done(rec(0, 16));
+    wait_done(passes(0));
     short_cycles = done_cycle - start_cycle;
     short_passes = rec_reg(0, ADDR_NPASS);
     clear_irq();
@@ -59,7 +59,7 @@
     write_config(1);
     start_run();
     $display("FIGURE steady_start_ns %0.1f", $realtime);
-    wait_done(rec(1, 16));
+    wait_done(passes(1));
     $display("FIGURE steady_end_ns %0.1f", $realtime);
     long_cycles = done_cycle - start_cycle;
     long_passes = rec_reg(1, ADDR_NPASS);
@@ -193,7 +193,7 @@
 
     start_run();
     read_best_during_run();
-    wait_done(rec(0, 16));
+    wait_done(passes(0));
     check_results(0, "run read during its course");
     read_expect(ADDR_PUMP + 4 * 7, pump_table[7], "pump entry written during the run");
 
@@ -211,7 +211,7 @@
 
     // configuration written during the last run, and again right after START
     start_then_config(2);
-    wait_done(rec(1, 16));
+    wait_done(passes(1));
     check_results(1, "run with configuration writes right after its START");
     check_config("written right after START");
 
@@ -233,11 +233,11 @@
     stream(BEATS, 40);
     wait_beats(BEATS, 40 * BEATS);
     loaded_problem = rec(2, REC_PROBLEM);
-    wait_done(rec(2, 16));
+    wait_done(passes(2));
     check_results(2, "run started during its load");
 
     start_run();
-    wait_done(rec(3, 16));
+    wait_done(passes(3));
     check_results(3, "run with the configuration written after a START in mid-load");
   endtask
 
@@ -271,13 +271,15 @@
     write_pump(rec(index, REC_PUMP));
     load_problem(rec(index, REC_PROBLEM), 25);
     start_run();
-    wait_done(rec(index, 16));
+    wait_done(passes(index));
     check_results(index, "run after a core reset in mid-load");
   endtask
 
   // resets that hit a crossing transfer, and the access right after each reset
   logic [31:0] expected_npass;
   logic [31:0] pump_known [256];
+  int          hit_errors;
+  int          first_errors;
 
   task automatic reset_during_transfer(input logic core, input int index, input real delay_ns);
     logic [31:0] data;
@@ -285,17 +287,20 @@
     logic        error;
     int          entry;
 
+    // a negative delay asserts the reset that long before the address phase
     entry = 16 + index % 200;
     fork
       begin
         @(posedge fab_clk);
-        #(delay_ns);
+        #(delay_ns < 0.0 ? 4.0 + delay_ns : delay_ns);
         if (core)
           core_reset_pulse(40.0 + (index % 3));
         else
           fab_reset_pulse(40.0 + (index % 3));
       end
     join_none
+    if (delay_ns < 0.0)
+      wait_fab(1);
 
     // the transfer under test
     if (index % 2 == 0) begin
@@ -308,11 +313,13 @@
       ahb_write(ADDR_PUMP + 4 * entry, value, error);
       pump_known[entry] = 32'hDEAD_BEEF;
     end
+    hit_errors += error;
 
     if (core) begin
       wait (!core_rst_n);
       wait (core_rst_n);
       ahb_read(ADDR_NPASS, data, error);
+      first_errors += error;
       if (!error && data !== 32'h0)
         fail($sformatf("NPASS read in the first cycle after a core reset gave 0x%08h", data));
       expected_npass = 32'h0;
@@ -320,6 +327,7 @@
       value = random32() & 32'hFFFF;
       write_ok(ADDR_PUMP + 4 * entry, value);
       read_expect(ADDR_PUMP + 4 * entry, value, "pump entry after a core reset");
+      pump_known[entry] = value;
       read_expect(ADDR_NPASS, 32'h0, "NPASS after a core reset");
       read_expect(ADDR_SEED, written_config[10], "SEED kept through a core reset");
       if (s_cpl_ready)
@@ -330,6 +338,7 @@
       wait (fab_rst_n);
       value = random32() | 32'h2;
       ahb_write(ADDR_SEED, value, error);
+      first_errors += error;
       read_expect(ADDR_SEED, error ? 32'h1 : value, "SEED written in the first cycle after a fabric reset");
       written_config[10] = error ? 32'h1 : value;
       read_expect(ADDR_A0, 32'h8000, "A0 after a fabric reset");
@@ -348,18 +357,33 @@
     int   sweep;
 
     if (!$value$plusargs("sweep=%d", sweep))
-      sweep = 24;
-    step_ns = 1.71;
+      sweep = 48;
+    step_ns = 41.0 / sweep;
     expected_npass = rec_reg(0, ADDR_NPASS);
     for (int i = 0; i < 256; i++)
       pump_known[i] = pump_table[i];
 
+    hit_errors = 0;
+    first_errors = 0;
     for (int i = 0; i < sweep; i++)
       reset_during_transfer(1'b0, i, 0.13 + i * step_ns);
-    note($sformatf("%0d fabric resets across a crossing transfer", sweep));
+    note($sformatf("%0d fabric resets across a crossing transfer: %0d answered ERROR, %0d first accesses after the reset ERROR",
+                   sweep, hit_errors, first_errors));
+    hit_errors = 0;
+    first_errors = 0;
     for (int i = 0; i < sweep; i++)
       reset_during_transfer(1'b1, i, 0.37 + i * step_ns);
-    note($sformatf("%0d core resets across a crossing transfer", sweep));
+    note($sformatf("%0d core resets across a crossing transfer: %0d answered ERROR, %0d first accesses after the reset ERROR",
+                   sweep, hit_errors, first_errors));
+
+    // fabric resets asserted up to one fabric cycle before the address phase act while the
+    // transfer is in the core, and its late answer must not reach the next transfer
+    hit_errors = 0;
+    first_errors = 0;
+    for (int i = 0; i < 24; i++)
+      reset_during_transfer(1'b0, i + 1, -0.1 - i * 0.16);
+    note($sformatf("24 fabric resets asserted before a crossing transfer: %0d answered ERROR, %0d first accesses after the reset ERROR",
+                   hit_errors, first_errors));
 
     // a write addressed in the last cycle of the fabric reset, HREADY from the other slave
     fab_rst_n = 1'b0;
@@ -382,7 +406,7 @@
     write_config(1);
     start_run();
     wait_fab(5);
-    fab_reset_pulse(500.0 + (rec(1, 16) + 2) * 2 * PASS_READS * period_ns);
+    fab_reset_pulse(500.0 + (passes(1) + 2) * 2 * PASS_READS * period_ns);
     wait_fab(4);
     read_expect(ADDR_IRQ, 32'h0, "IRQ after a done during the fabric reset");
     expect_status(5'b01010, "after a done during the fabric reset");
@@ -391,6 +415,7 @@
     check_results(1, "run that went on through a fabric reset");
     if (mon_must_errors == 0)
       fail("no transfer was addressed during the fabric reset");
+    note($sformatf("%0d transfers addressed during a fabric reset answered ERROR", mon_must_errors));
   endtask
 
   // transfers and beats offered in every cycle around the reset edges
@@ -399,6 +424,7 @@
     logic [31:0] data;
     logic        error;
     int          taken;
+    string       outcomes;
 
     read_problem(rec(2, REC_PROBLEM));
 
@@ -422,6 +448,7 @@
     note("core reset asserted at 8 offsets into a load");
 
     // ARM or a pump write at each fabric cycle around the core reset release
+    outcomes = "";
     for (int offset = -3; offset <= 6; offset++) begin
       wait_core_awake();
       stream_on = 1'b0;
@@ -453,12 +480,14 @@
         if (!error)
           read_expect(ADDR_PUMP + 4 * (offset + 8), value, "pump write answered OKAY at the core reset release");
       end
+      outcomes = {outcomes, error ? " E" : " O"};
     end
     stream_on = 1'b0;
-    note("transfers at 10 offsets from the core reset release");
+    note({"transfers at offsets -3 to 6 from the core reset release:", outcomes});
 
     // configuration write at each fabric cycle around the fabric reset release
     write_ok(ADDR_PUMP + 4 * 9, 32'h0000_5A5A);
+    outcomes = "";
     for (int offset = -4; offset <= 5; offset++) begin
       fab_rst_n = 1'b0;
       wait_fab(12);
@@ -482,10 +511,11 @@
         wait_fab(4);
         read_expect(ADDR_SEED, error ? 32'h1 : value, "SEED written around the fabric reset release");
       end
+      outcomes = {outcomes, error ? " E" : " O"};
       if (offset < 0 && !error)
         fail($sformatf("transfer addressed %0d cycles before the fabric reset release answered OKAY", -offset));
     end
-    note("transfers at 10 offsets from the fabric reset release");
+    note({"transfers at offsets -4 to 5 from the fabric reset release:", outcomes});
 
     // minimum-length resets, alone and together
     write_config(0);

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Case files of the sbe_engine testbench, computed with the reference model.
-
-Writes tests/cases/problem_N.hex (2048 stream beats), pump_N.hex (256 pump
-entries), one record file per bench run (TEST.hex) and best_history.hex.
-With --check the files are computed again and compared with those on disk.
-"""
+"""Case files of the sbe_engine testbench, computed with the reference model."""
 
 import argparse
 import sys
@@ -185,7 +180,8 @@ def workload(problems, notes):
 def rollback(problems, notes):
     cases = []
 
-    accept_reject = Case("accept, reject", 1, 1, pshift=10, grow=3, dt_init=0x2000, tol=40, passes=40).solve(problems)
+    accept_reject = Case("accept, reject", 1, 1, a0=0x7E55, c0=0x043B, pshift=10, grow=3, dt_init=0x1F3B, tol=40,
+                         passes=40).solve(problems)
     k = first_accept_then_reject(accept_reject.trace, start=3)
     require(k is not None, "no accept followed by a reject")
     for passes in (k, k + 1, k + 2):
@@ -198,7 +194,8 @@ def rollback(problems, notes):
     notes.append(f"rollback R1: reject at pass {k}, runs of {k}, {k + 1} and {k + 2} passes; "
                  f"pattern {pattern(cases[2].trace)}")
 
-    growth = Case("reject after growth", 1, 2, pshift=9, grow=1, dt_init=0x1000, dt_max=0xFFFF, passes=40).solve(problems)
+    growth = Case("reject after growth", 1, 2, a0=0x7CA9, c0=0x03D7, pshift=9, grow=1, dt_init=0x0FB5, dt_max=0xFFFF,
+                  passes=40).solve(problems)
     j = first_reject_after_growth(growth.trace, start=3)
     require(j is not None, "no reject right after a growth")
     for passes in (j, j + 1, j + 2):
@@ -215,7 +212,8 @@ def rollback(problems, notes):
                  f"pattern {pattern(cases[-1].trace)}")
 
     # the run ends on the last improvement in its first 40 passes, so the final pass updates EBEST
-    longer = Case("several rejects", 2, 1, pshift=8, grow=2, dt_init=0x3000, dt_max=0xC000, tol=16, passes=40)
+    longer = Case("several rejects", 2, 1, a0=0x7E11, c0=0x03E9, pshift=8, grow=2, dt_init=0x3055, dt_max=0xC35B, tol=16,
+                  passes=40)
     longer.solve(problems)
     last = max((k for k, record in enumerate(longer.trace) if record.improved and k >= 16), default=None)
     require(last is not None, "no improvement late in the longer run")
@@ -230,11 +228,11 @@ def rollback(problems, notes):
 
 def backtoback(problems, notes):
     cases = [
-        Case("first problem", 1, 1, pshift=10, grow=4, dt_init=0x1800, passes=12, seed=0xC0FFEE),
-        Case("second problem", 2, 1, pshift=9, grow=3, dt_init=0x2000, tol=24, passes=14, seed=77),
-        Case("second problem, another configuration", 2, 1, config=1, a0=0x7000, c0=0x0600, dt_init=0x1000,
-             dt_min=0x0200, dt_max=0x6000, grow=2, tol=8, passes=10, pshift=7, seed=0x5EED),
-        Case("first problem again", 1, 1, config=1, grow=0, dt_init=0x0C00, passes=9, pshift=8, seed=0x7777),
+        Case("first problem", 1, 1, a0=0x7F31, pshift=10, grow=4, dt_init=0x17A9, passes=12, seed=0xC0FFEE),
+        Case("second problem", 2, 1, c0=0x043D, pshift=9, grow=3, dt_init=0x2113, tol=24, passes=14, seed=77),
+        Case("second problem, another configuration", 2, 1, config=1, a0=0x6F9B, c0=0x05E7, dt_init=0x0FD5,
+             dt_min=0x01F3, dt_max=0x5CB1, grow=2, tol=8, passes=10, pshift=7, seed=0x5EED),
+        Case("first problem again", 1, 1, config=1, a0=0x8A17, grow=0, dt_init=0x0BF7, passes=9, pshift=8, seed=0x7777),
     ]
     for case in cases:
         case.solve(problems)
@@ -253,7 +251,10 @@ def walls(problems, notes):
     cases = []
     for problem, name in ((3, "all +1"), (4, "all -1")):
         for mode in (0, 1):
-            case = Case(f"{name}, {'discrete' if mode else 'ballistic'}", problem, 0, config=mode, passes=8, seed=3)
+            # a zero seed must load the generator with 1
+            seed = 0 if problem == 4 and mode == 1 else 3
+            case = Case(f"{name}, {'discrete' if mode else 'ballistic'}, seed {seed}", problem, 0, config=mode,
+                        passes=8, seed=seed)
             with Spy() as counts:
                 case.solve(problems)
             notes.append(f"walls {case.label}: f from {counts['f_min']} to {counts['f_max']}, "
@@ -274,12 +275,13 @@ def walls(problems, notes):
 def hostcases(problems, notes):
     cases = [
         Case("read during the run", 0, 1, pshift=6, grow=0, dt_init=0x0600, passes=40, seed=12345),
-        Case("configuration written during the previous run", 0, 1, config=0, pshift=8, grow=3, dt_init=0x1400,
+        Case("configuration written during the previous run", 0, 1, config=0, a0=0x7D63, c0=0x0429, pshift=8, grow=3,
+             dt_init=0x13E9,
              passes=8, seed=99),
-        Case("started during its load", 1, 1, config=1, a0=0x7000, c0=0x0600, dt_init=0x1000, dt_min=0x0200,
-             dt_max=0x6000, grow=2, tol=8, passes=10, pshift=7, seed=0x5EED),
-        Case("configuration written after a START in mid-load", 1, 1, config=0, a0=0x7800, c0=0x0500,
-             dt_init=0x1800, dt_min=0x0180, dt_max=0x5000, grow=5, tol=4, passes=9, pshift=6, seed=0xBADC0DE),
+        Case("started during its load", 1, 1, config=1, a0=0x7135, c0=0x061B, dt_init=0x1047, dt_min=0x0211,
+             dt_max=0x5F3D, grow=2, tol=8, passes=10, pshift=7, seed=0x5EED),
+        Case("configuration written after a START in mid-load", 1, 1, config=0, a0=0x77C3, c0=0x04E5,
+             dt_init=0x17B1, dt_min=0x0189, dt_max=0x4FE7, grow=5, tol=4, passes=9, pshift=6, seed=0xBADC0DE),
     ]
     for case in cases:
         case.solve(problems)
@@ -315,9 +317,10 @@ def best_history(case, problems):
 
 def resets(problems, notes):
     cases = [
-        Case("after a core reset in mid-load", 0, 1, pshift=9, grow=4, dt_init=0x1000, passes=10, seed=0xA5A5),
-        Case("through a fabric reset", 1, 1, config=1, pshift=9, passes=3, seed=0x4321),
-        Case("after the reset sweeps", 2, 1, pshift=9, grow=3, passes=8, seed=0xFEED),
+        Case("after a core reset in mid-load", 0, 1, a0=0x7EB9, c0=0x0413, pshift=9, grow=4, dt_init=0x0FE3, passes=10,
+             seed=0xA5A5),
+        Case("through a fabric reset", 1, 1, config=1, a0=0x8265, dt_init=0x1FA7, pshift=9, passes=3, seed=0x4321),
+        Case("after the reset sweeps", 2, 1, c0=0x03F1, dt_init=0x2059, pshift=9, grow=3, passes=8, seed=0xFEED),
     ]
     return [case.solve(problems) for case in cases]
 

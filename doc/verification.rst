@@ -1,0 +1,512 @@
+Verification
+============
+
+The engine is verified at its ports by one testbench, ``sbe_tb``, in which
+``sbe_engine`` stands once as ``dut``. The bench drives the two clocks, the
+two resets, an AHB-Lite bus with a second slave on it and the coupling load
+stream, and it observes only the engine's outputs. It does not reach into the
+design, so the same bench serves the RTL, the synthesized netlist, the final
+netlist and the partitions, which are tested where they stand
+(``dut.u_part0`` to ``dut.u_part3``). Every expected result comes from the
+reference model through ``tests/gen_cases.py``, which writes the case files
+that the bench reads with ``$readmemh``.
+
+Testbench
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=============== =====================================================================
+signal          stimulus
+=============== =====================================================================
+``core_clk``    period from ``+core_period_ns``, else ``+period_ns`` (0.943 ns), phases rounded to 1 ps
+``fab_clk``     4.0 ns, first edge delayed by ``+phase_ps``, so each run has its own phase
+``core_rst_n``  low for at least 60 ns at time 0, then released 3 to 10 ns after the fabric reset
+``fab_rst_n``   low for at least 60 ns at time 0
+scan inputs     ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0
+=============== =====================================================================
+
+The clock ratio is 4.24 (3.2 in the run with the slower core clock), so the
+edges of the two domains drift through every relative phase during a run. An output is judged only once its domain's reset
+pin has been low for four edges of that domain's clock, because a gate-level
+simulation starts from random or all-ones states. Every bench input changes
+a fixed skew after its clock edge (0.5 ns for the fabric, 0.15 ns for the
+core), and every output is sampled on the falling edge before the rising edge
+that uses it. No value then changes at an edge, which keeps the bench free of
+ordering races in RTL and in netlists alike.
+
+Bus and stream
+~~~~~~~~~~~~~~
+
+The AHB master pipelines its transfers, so the address phase of one transfer
+overlaps the data phase of the one before. The bus holds a second slave,
+whose transfers the master mixes in at random in some runs and which inserts
+zero to three wait states. ``ahb_hready`` is the bus multiplexer's output. It
+follows ``ahb_hreadyout`` during the engine's data phases and the other slave
+otherwise, so the engine sees address phases with ``ahb_hready`` low and with
+``ahb_hsel`` high while idle. Idle cycles carry random address, size and
+write data.
+
+The stream source holds a beat until it is taken, and it can insert random
+idle cycles between beats (back-pressure is the engine's ``cpl_ready``).
+While no beat is offered, ``cpl_data`` carries random data. After the last
+beat of a load, a junk beat is offered for 24 cycles and must not be taken.
+
+Checks at the ports
+~~~~~~~~~~~~~~~~~~~
+
+These checks run in every run, beside the result comparisons of each test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - ERROR shape
+     - An ERROR response is one cycle of ``hresp`` high with ``hreadyout``
+       low, followed by one cycle of both high. Any other ``hresp`` high is a
+       failure.
+   * - idle slave
+     - With no data phase of the engine in progress, ``hreadyout`` is high
+       and ``hresp`` low, also during the fabric reset.
+   * - transfer in reset
+     - A transfer whose address phase is taken while the fabric reset pin has
+       been low for four edges gets ERROR. A transfer hit by the fabric reset
+       after its address phase is not judged.
+   * - read data
+     - Read data of an OKAY response is known (not X).
+   * - ``cpl_ready`` in reset
+     - Low from the fourth core edge after ``core_rst_n`` falls until it
+       rises.
+   * - ``cpl_ready`` with no load
+     - Low unless a load is armed and fewer than 2,048 beats have been taken.
+       An ARM that gets ERROR arms nothing. No beat is taken while it is low.
+   * - ``irq_done``
+     - Low during the fabric reset, while IRQ_EN is clear and when no run has
+       ended since IRQ was last cleared. High within a bounded time after a
+       run ends with IRQ_EN set, and low three cycles after IRQ is cleared.
+   * - unknown values
+     - ``hreadyout``, ``hresp``, ``irq_done`` and ``cpl_ready`` are never
+       unknown once their reset has acted.
+   * - transfers and runs
+     - A data phase longer than 400 fabric cycles, a load that stalls and a
+       run that does not end fail the run. A watchdog ends every run at
+       250 us of simulated time (``+watchdog_us``).
+
+Each run checks after reset the ID, CTRL and STATUS values, the reset value of
+every configuration register, that writes to ID and STATUS are ignored, and
+that a write of all ones to each configuration register reads back as its
+width (unimplemented bits read 0).
+
+A run is checked against the model by reading NPASS, NACC, NREJ, ELAST,
+EBEST, CKDT and CKTIME, the 16 BEST words and the 128 POS words, and by
+comparing each with the model. NPASS must also equal PASSES + 1.
+
+Runs
+----
+
+The bench has eight runs, selected by ``+test=``. Each is named by its
+plusargs, and the sign-off tool adds ``+period_ns=0.943`` last. The bench
+reads ``+core_period_ns`` before ``+period_ns``, which lets the last run keep
+a core clock of 1.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - run
+     - stimulus
+     - covers
+     - judged by
+   * - ``+test=workload +phase_ps=0``
+     - 512-spin dense problem loaded at full rate, pump ramp, IRQ_EN set.
+       A run of 20 passes, then a run of 100 passes on the same load.
+     - sustained workload, R17, R19, interrupt
+     - both runs against the model, step figure, ``irq_done``
+   * - ``+test=rollback +phase_ps=1130 +seed=2``
+     - Seven runs on two problems. Three end at an accept followed by a
+       reject, three at a reject right after a growth, one at a final pass
+       that improves EBEST.
+     - R1, R3, R16, R19, R20, case (b)
+     - each run against the model
+   * - ``+test=backtoback +phase_ps=2270 +seed=3``
+     - Two problems loaded in turn with 30 to 60 % idle cycles in the
+       stream, four runs back to back, other-slave traffic on the bus.
+     - R2, stream back-pressure
+     - each run against the model
+   * - ``+test=walls +phase_ps=410 +seed=4``
+     - All +1 and all -1 couplings in both modes, and a dense problem with
+       ``c0``, ``dt`` and a pump past ``a0`` that drive momentum into
+       saturation at both walls, in both modes.
+     - R5, R6
+     - each run against the model
+   * - ``+test=hostcases +phase_ps=3050 +seed=5``
+     - Best vector read during a 40-pass run, requests during the run,
+       configuration written during a run and right after START, a restarted
+       load, START during a load, AHB errors in idle.
+     - R13, R14, R18, case (c), AHB errors
+     - snapshots and runs against the model, responses
+   * - ``+test=resets +phase_ps=1770 +seed=6``
+     - Core reset in mid-load, resets across crossing transfers, a write in
+       the last cycle of the fabric reset, a run that ends during a fabric
+       reset, transfers and beats at every cycle around the reset edges,
+       minimum-length resets alone and together.
+     - R10, R11, R12, R15, case (a)
+     - responses, read-back values, runs against the model
+   * - ``+test=resets +phase_ps=3590 +seed=7``
+     - The same sequence at another clock phase and other sub-cycle offsets.
+     - R10, R11, R12, R15
+     - as above
+   * - ``+test=resets +phase_ps=2630 +seed=8 +core_period_ns=1.25``
+     - The same sequence with an 800 MHz core clock, so that a fabric reset
+       can reach the core side of the bridge while a PUMP access is still
+       being served there.
+     - R10, R11, R12, R15
+     - as above
+
+Workload
+~~~~~~~~
+
+Problem 0 (density 0.5) is loaded once over the stream with no gaps. Both
+runs use the ramp pump, PSHIFT 9, GROW 8, DT_INIT 0x1000 and DT_MAX 0x4000,
+which the model runs through the whole ramp in 100 passes. The 80 passes that
+separate the two runs contain 7 rejects, and the long run has 8 growths. The
+short run is the long run's beginning, which the generator checks pass by
+pass, so the difference of the two runs is a steady stretch of the long one.
+IRQ_EN is set, and the end of each run is taken from the rise of
+``irq_done``.
+
+Rollback
+~~~~~~~~
+
+On problem 1 the model rejects pass 5 after an accept at pass 4. Runs of 5,
+6 and 7 passes end with the final pass on the rejected state, on the restore
+pass and on the state that the restore pass produced. POS then shows the
+checkpoint after a reject, after a restore and after an accept of a restored
+state.
+
+With GROW 1 the step doubles at every accept from 0x0FB5 up to 0xFB50. Pass 5,
+the first to step with 0xFB50, rejects the state that 0x7DA8 produced. The
+restore pass steps the checkpoint with 0x3ED4, half the judged state's step,
+where half the step in use would give 0x7DA8. The run of 7 passes makes that
+step visible in CKDT and CKTIME. The last run, on problem 2, ends on pass 28,
+whose final pass improves EBEST, and has 6 rejects.
+
+Back to back
+~~~~~~~~~~~~
+
+Each run's initial state lies above the previous run's limit (``2E`` of -274,
+23, 103 and 422 against final energies of -1974, -1739 and -3193), so an
+engine that judged the initial pass against the old limit would reject it.
+The third run uses another configuration on the same load, and the fourth
+reloads the first problem.
+
+Walls
+~~~~~
+
+================================ ==================================================================
+case                             model
+================================ ==================================================================
+all +1, ballistic                ``f`` reaches -32768, EBEST -262144
+all +1, discrete                 ``f`` reaches 32768, ``g`` 512
+all -1 (every stream bit one)    ballistic, and discrete with SEED 0, ``f`` up to 32768 in discrete mode
+large momentum, ballistic        1174 updates saturate ``y`` and cross +1, 1947 cross -1
+large momentum, discrete         539 updates saturate ``y`` and cross +1, 549 cross -1
+================================ ==================================================================
+
+The large-momentum cases use C0 0xFFFF (0x4000 in discrete mode), DT_INIT
+0x8000 and a pump that passes ``a0``, so ``P`` also turns negative.
+
+Host cases
+~~~~~~~~~~
+
+The readout run (problem 0, DT_INIT 0x0600, GROW 0) improves the best energy
+16 times, at pass 0, at passes 14 to 26 and at passes 39 and 40. The bench
+reads EBEST, the 16 BEST words and EBEST again until the run ends. When the
+two counts agree, the snapshot must equal the model's best vector and EBEST
+for that count (``best_history.hex``). The run fails unless at least one
+snapshot had to be repeated and at least one agreeing snapshot came before
+the last improvement.
+
+At the start of that run the bench checks that STATUS.BUSY is set and that
+START, ARM, a PUMP write, a PUMP read and a POS read get ERROR, while counter
+reads get OKAY. It then writes the next run's configuration, which must not
+change the current run and must apply to the next one. The pump entry written
+during the run must read back unchanged afterwards. With IRQ_EN clear,
+``irq_done`` stays low, IRQ reads 1, and setting IRQ_EN raises ``irq_done``.
+
+The next run is started by a burst in which the START write is followed at
+once by writes of all eleven configuration registers. Its results must equal
+the model with the configuration in place before START. The generator checks
+that a leak of CONFIG, A0, C0, DT_INIT, GROW, PASSES, PSHIFT or SEED alone
+would change the results.
+
+A load is then armed, 300 to 500 beats are sent, and the load is armed again,
+which must restart it from beat 0. After 1000 to 1300 beats, START and the
+configuration burst are written. START must get OKAY and STATUS must show BUSY
+and ARMED. The rest of the load follows with 40 % idle cycles, and the run
+must match the model with the configuration at START. Here a leak of any
+register but DT_MIN and TOL would show. A last run checks that the
+configuration written after that START applies to it.
+
+AHB errors are checked in idle before and after the readout run: reads and
+writes of unmapped addresses (0x014, 0x018, 0x01C, 0x04C, 0x07C, 0x09C, 0x0BC,
+0x100, 0x3FC, 0xA00, 0xBFC, 0xFFC) and byte, halfword and doubleword transfers
+to fabric and core registers.
+
+Resets
+~~~~~~
+
+=============================== ====================================================================================
+step                            judged by
+=============================== ====================================================================================
+core reset in mid-load          STATUS 0x10 and ERROR for NPASS and ARM during the reset. After it, STATUS 0,
+                                configuration kept, NPASS, NACC and NREJ 0, ``cpl_ready`` low. Re-arm, reload
+                                and a run against the model (R11).
+fabric reset across a transfer  48 resets asserted 0.1 to 41 ns after the address phase of a PUMP read or
+                                write, in steps of 0.85 ns. A SEED write in the first cycle after the reset must read
+                                back if OKAY and read 1 if ERROR. A0 at its reset value, a PUMP entry and NPASS
+                                unchanged, a new PUMP write reads back (R10).
+core reset across a transfer    The same 48 offsets on an NPASS read or PUMP write, which must complete with
+                                OKAY (old value or 0) or ERROR. An NPASS read in the first cycle after the reset
+                                gives 0 or ERROR. A PUMP write then reads back and the configuration is kept (R10).
+fabric reset before a transfer  24 resets asserted 0.1 to 3.8 ns before the address phase of a PUMP read or
+                                write, in steps of 0.16 ns, so that the transfer crosses and the synchronized
+                                reset acts while it is in the core. Judged as a fabric reset across a transfer.
+write at the end of reset       SEED write whose address phase is taken in the last cycle of a 48 ns fabric
+                                reset, with ``ahb_hready`` from the other slave. ERROR, SEED reads 1 (R15, case (a)).
+done during fabric reset        A 3-pass run ends inside a fabric reset. IRQ reads 0, STATUS 0x0A, the run
+                                matches the model.
+core reset under a load         Core reset at 8 offsets into a full-rate load. No beat is taken after it.
+core reset release              An ARM or a PUMP write with its address phase at each fabric cycle from 3
+                                before to 6 after the release. An ARM that gets OKAY must be followed by taken
+                                beats, a PUMP write with OKAY must read back (R12).
+fabric reset release            A SEED write or PUMP read at each cycle from 4 before to 5 after the release.
+                                Before it ERROR, after it OKAY with the value written or read (R12).
+minimum resets                  40 ns pulses of the core reset, the fabric reset, both at once and both
+                                overlapping by 27 ns, each followed by register checks.
+final run                       Reload with 10 % idle cycles and a run against the model.
+=============================== ====================================================================================
+
+With the current RTL, every access in the first cycle after either reset gets
+ERROR, and 11 or 12 of the 48 transfers hit by a core reset get ERROR. Core
+transfers get ERROR up to the second or third fabric edge after the core reset
+release, depending on the clock phase, and OKAY after it. Fabric transfers get
+ERROR up to the second edge after the fabric reset release and OKAY from the
+third.
+
+At 1.06 GHz every core access has been answered before a fabric reset that
+follows its crossing reaches the core side of the bridge, so the bridge never
+has to drop a late answer. With the 1.25 ns core clock it does, and the
+transfers after the reset must still read their own values.
+
+Figures
+-------
+
+The workload run prints these lines.
+
+==================== =================================================================================
+figure               definition
+==================== =================================================================================
+``step_cycles``      ``(T_long - T_short) / (NPASS_long - NPASS_short)``, the mean core cycles per pass
+``rows_per_cycle``   ``ROWS`` of the engine specification (8), printed for the throughput goal
+``steady_start_ns``  simulated time at which the long run's START is acknowledged
+``steady_end_ns``    simulated time at which the long run's ``irq_done`` is seen
+==================== =================================================================================
+
+``T`` is the number of ``core_clk`` rising edges from the fabric edge that
+completes the START write to the fabric edge at which ``irq_done`` is seen
+high. The difference of the two runs removes the START crossing, the initial
+fill and the interrupt path, which each run has once, so ``step_cycles`` is
+the mean length of passes 22 to 101 of the long run. Both ends are seen at
+fabric edges, so each ``T`` is exact to about 5 core cycles and the figure to
+about 0.1 cycle. The run fails if ``step_cycles`` lies outside 512 to 544,
+the broadcast length plus the 32-cycle turnaround limit. With the current RTL
+the figure is 538.01 (21 passes in 11,334 cycles, 101 passes in 54,375), so
+the turnaround is 26 cycles. The two time figures bound the steady stretch for
+the activity of the power analysis.
+
+Case files
+----------
+
+``tests/gen_cases.py`` writes every file in ``tests/cases`` and must be run
+again whenever the model or a case changes. ``--check`` recomputes the files
+and fails if any differs from the one on disk, and ``--notes`` prints the
+model facts quoted above. The generator fails when a directed run no longer
+hits its case in the model (no accept followed by a reject, a restore step
+that does not tell ``h`` from ``d``, a final pass that does not improve EBEST,
+no saturation at both walls, too few improvements, or a configuration leak
+that would not show).
+
+==================== =========================================================================
+file                 content
+==================== =========================================================================
+``problem_N.hex``    the 2,048 stream beats of problem N, one 256-bit word a line
+``pump_N.hex``       256 pump entries
+``RUN.hex``          the run's case records, 256 words each
+``best_history.hex`` EBEST and the 16 BEST words after each improvement of the readout run
+==================== =========================================================================
+
+======= =============================================================
+problem couplings
+======= =============================================================
+0       random, symmetric, density 0.5 (seed 1)
+1       random, symmetric, density 0.1 (seed 2)
+2       random, asymmetric with diagonal, density 0.3 (seed 3)
+3       all +1
+4       all -1, every stream bit one
+======= =============================================================
+
+======= =============================================================
+pump    entries
+======= =============================================================
+0       all 0
+1       ramp from 0 to ``a0`` (0x8000) over the 256 entries
+2       ramp from 0 to 0xFFFF over the first 128 entries, then 0xFFFF
+======= =============================================================
+
+A record holds the problem and pump numbers in words 0 and 1, the number of
+records in word 2 and the case number in word 3. The other words follow the
+register map, word ``a / 4`` for address ``a`` below 0x100: the eleven
+configuration values in words 8 to 18, the expected NPASS to CKTIME in words
+32 to 38 and BEST in words 48 to 63. The expected POS words fill words 64 to
+191. Each file starts with a comment line that names its generator.
+
+Running
+-------
+
+The bench is built by Verilator (``--binary --timing``) from the design's
+files, the macro models, the kit's sequential cell models for the clock gate
+cell, ``tb/sbe_tb.sv`` and the include directory ``tb``, with a timescale of
+1 ns / 1 ps. It runs from the project root. The eight runs take 17.4 s of
+simulation together on the RTL.
+
+================== ===========================================================================
+plusarg            use
+================== ===========================================================================
+``test``           the run: workload, rollback, backtoback, walls, hostcases or resets
+``phase_ps``       delay of the first fabric edge, 0 to 3999 ps
+``seed``           seed of the bench's own generator (gaps, junk, bus traffic, reset offsets)
+``period_ns``      core clock period, 0.943 by default
+``core_period_ns`` core clock period that takes precedence over ``period_ns``
+``sweep``          resets per sweep across a crossing transfer, 48 by default
+``max_errors``     failures before the run stops, 1 by default
+``watchdog_us``    simulated time limit, 250 by default
+``trace_bus``      prints every fabric cycle of the bus
+================== ===========================================================================
+
+The bench prints ``BENCH PASS`` as its last line when no check failed, and
+``BENCH FAIL`` with the time and the reason for every failure.
+
+Mutants and coverage
+--------------------
+
+The sign-off run also judges the bench itself, by line and branch coverage of
+the RTL and by mutants drawn from it (``--only mutants,coverage``). The
+partition configuration runs the same bench and draws its mutants in
+``dut.u_part0``.
+
+============= ====== ======== =========== ================
+configuration lines  branches mutants     control mutants
+============= ====== ======== =========== ================
+bar           90 %   90 %     26 of 30    14 of 20
+engine        100 %  100 %    27 of 30    19 of 20
+partition     100 %  100 %    27 of 30    16 of 20
+============= ====== ======== =========== ================
+
+The engine figures leave out the points below, which no input reaches. Each
+exclusion in the sign-off configuration carries the same reason.
+
+=============== ======================================== ====================================================
+module          points                                   reason
+=============== ======================================== ====================================================
+``ahb_slave``   hold phase of a configuration write      ``f_busy`` is low whenever the slave can take an
+                                                         address phase, because the bridge clears it in the
+                                                         cycle of its answer. A configuration write that meets
+                                                         a crossing START waits in the START's data phase.
+``ahb_slave``   default arm of the phase case            only the six named phase codes are ever loaded
+``load_stream`` skid buffer push and pop                 a run leaves pending only with the load disarmed and
+                                                         its write path empty, and ARM is refused during a
+                                                         run, so no beat arrives while a run is active
+``step_ctrl``   saturation of ``t + d``                  at most 65,536 passes of at most 0xFFFF keep ``t +
+                                                         d`` at or below 0xFFFF0000
+=============== ======================================== ====================================================
+
+The mutants that survive change nothing that the engine's ports can show,
+with the stimulus that the interface reference allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - why no test at the ports catches it
+   * - Engine: ready of the configuration hold phase stuck low
+     - The hold phase is never entered (see above).
+   * - Engine: bit 10 of the beat bound inverted
+     - The compare with 2,048 reads bit 11 of the sum only.
+   * - Engine: write clock of position SRAM A inverted
+     - Writes land half a cycle early, and no read meets a write to the same
+       address.
+   * - Engine: partition 3 takes coupling writes as broadcasts
+     - The row group updates that it runs during a load are overwritten
+       before any pass reads them, and their positions miss the checkpoint
+       bank.
+   * - Partition: column registers of one MAC slice load in every cycle
+     - They also load at the odd row, whose broadcast carries the same
+       positions, and the coupling half loaded then is not used.
+   * - Partition: stage registers of one MAC slice load in every cycle
+     - The extra loads never reach an accumulator.
+   * - Partition: the second lane's write flag set during reset
+     - It makes one state write after the reset, to a word that the next
+       initial pass rewrites before any pass reads it.
+   * - Partition: ``up_group`` loaded in every cycle but the return
+     - ``up_group`` then changes only while ``up_valid`` is low, when the
+       top's input register ignores it.
+   * - Partition: reset term of a momentum queue's clock gate lost
+     - The queue is loaded before it is read.
+   * - Partition: ``dn_valid`` ignored for broadcasts
+     - The top drives ``dn_kind`` to 1 whenever it sends no broadcast.
+   * - Partition: restore flag loaded while ``st_valid`` is low
+     - The top changes ``st_restore`` at the decision, after the ended pass
+       has read the flag for the last time and before the next pass reads it.
+
+Each of these needs stimulus that the interface reference rules out, or
+shows only in output timing that it leaves free, so no survivor is left open.
+
+Not covered
+-----------
+
+The wall code in CONFIG bits 15:14 is left at 0, because neither the
+specification nor the model gives it a meaning. Scan is held off, and
+``scan_out`` is not judged in functional mode. Pump contents are not relied on
+across a core reset, because the specification does not say whether a core
+reset keeps them, and the bench writes the pump again after each one.
+
+Own checks
+----------
+
+Two scripts of the project check what the testbench cannot see, and both
+fail with a message when a tool, file or result is missing.
+
+``scripts/xprop_check.py`` runs the engine RTL in Icarus Verilog with
+four-state values, starting from all X, and requires that no control output
+is unknown after both resets. It checks ``ahb_hreadyout``, ``ahb_hresp``,
+``irq_done`` and ``cpl_ready`` at the engine ports, ``up_valid`` and
+``up_energy_valid`` of each partition, and ``dn_valid``, ``st_valid`` and
+``dc_valid`` to each partition. The current RTL passes over 1,271 core and
+300 fabric cycles after the resets. With the reset of the top's ``dc_valid``
+registers removed, the check fails with ``dc_valid`` of all four partitions
+unknown for two cycles after the resets.
+
+``scripts/scan_shift.py`` flushes every chain of a stitched netlist. Zeros go
+in first, to measure the length and inversion of each chain, then a
+pseudo-random pattern of twice the longest chain. The check fails on a
+broken, crossed or unknown chain, on a length other than the stitch report's
+and on scan flops in no chain. A stitched partition netlist passes with
+chains of 655 and 654 flops. With the scan input of one flop in chain 3 tied
+low, the check fails on that chain (556 flops measured against 655, the
+pattern lost from step 1220) and finds 5,138 of the 5,237 scan flops in
+chains.
