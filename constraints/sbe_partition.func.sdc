@@ -1,7 +1,6 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries. Sign-off
 # sets SIGNOFF_MODE to func or shift. Implementation runs leave it unset and
-# get the functional clock with scan_en and scan_mode free, so that shift
-# paths are repaired for hold in the same runs.
+# get the functional clock with scan_en free.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
   if {[info exists ::env(SIGNOFF_MODE)]} {

@@ -20,15 +20,15 @@ macro areas are those of their abstracts.
 =============================================== ==============
 item                                            value
 =============================================== ==============
-standard cells after synthesis                  35,933
-standard-cell area after synthesis              4,564 um2
+standard cells after synthesis                  31,772
+standard-cell area after synthesis              4,417 um2
 coupling SRAMs, 8 x 16.72 um x 42.00 um         5,618 um2
 state SRAM, 8.36 um x 33.60 um                  281 um2
-core area needed at 56 %                        18,684 um2
-die                                             144.72 um x 129.60 um
-core                                            144.288 um x 129.06 um
-core area and utilization at synthesis          18,622 um2, 56.2 %
-width to height                                 1.117
+core area needed at 56 %                        18,421 um2
+die                                             142.992 um x 129.60 um
+core                                            142.56 um x 129.06 um
+core area and utilization at synthesis          18,399 um2, 56.1 %
+width to height                                 1.103
 =============================================== ==============
 
 The die width is a multiple of 0.432 um and its height a multiple of
@@ -36,7 +36,7 @@ The die width is a multiple of 0.432 um and its height a multiple of
 the M4 and M5 tracks (0.048 um) all end on the die edges. The core is inset by four
 sites at the sides and one row at the top and bottom, which keeps the
 followpin rails inside the die. Scan flops, taps and the placement repair
-raise the utilization to about 57.5 % at placement. The floorplan check
+raise the utilization to 58.6 % at placement. The floorplan check
 fails when the synthesized netlist drifts more than two points from 56 %,
 which is when the outline must be derived again.
 
@@ -67,7 +67,7 @@ outer columns touch the west and east core edges, and the south row touches
 the south core edge, because rows narrower than 14 um beside a macro get no
 tap cells. The two rows of SRAMs abut, so each channel runs without a break
 from the south edge into the control band. The four columns take 66.88 um,
-and the two channels share the rest of the core width, 38.70 um each.
+and the two channels share the rest of the core width, 37.84 um each.
 
 Each macro origin is placed on a multiple of the M4 pitch (0.048 um), which
 puts every SRAM pin on an M4 track. The south row therefore starts at
@@ -159,6 +159,18 @@ from the top, synchronous to ``core_clk``), the scan ports, and the bits of
 ``cfg_word`` that this revision does not read. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
 
+Synthesis
+~~~~~~~~~
+
+The RTL is read by the slang front end of Yosys and synthesized
+hierarchically, with every module kept, so that cell names carry the
+instance path of their unit. Adders are not mapped to the kit's full and
+half adders but left to abc with its speed script. With the adder map the
+partition had 12 % fewer cells and 17 % less cell area, but placed 50 ps
+slower, its first tree stage in the MAC slices missing by 5 ps. Cells are
+mapped in LVT, RVT and SLVT, LVT first, so registers and clock buffers are
+LVT.
+
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
 
@@ -185,9 +197,33 @@ inverted at every stage of a chain.
 After the first global placement the registers are cut into eight vertical
 stripes of equal count, one chain each. A chain runs from ``scan_in[i]``
 down the west half of stripe ``i`` and back up the east half to
-``scan_out[i]``, so both of its ends lie near the pin edge. With 5,389 scan
-registers, the chains hold 673 or 674 registers. The list of each chain, in
+``scan_out[i]``, so both of its ends lie near the pin edge. With 5,129 scan
+registers, the chains hold 641 or 642 registers. The list of each chain, in
 shift order, is written to ``scan_chains.rpt`` in the reports of the run.
+
+Results at placement
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make sbe_partition-place``, after detailed
+placement, with ideal clocks and parasitics estimated from placement. They
+rest on the typical-only SRAM views and are estimates until sign-off.
+
+=============================================== ==============
+figure                                          value
+=============================================== ==============
+setup slack at SS, worst                        +45.4 ps
+setup slack at SS, total negative               0 ps
+setup slack into the state SRAM write data      +473 ps
+instances, taps and endcaps left out            31,922
+utilization of the core, macros included        58.6 %
+SLVT share of the instances                     16.4 %
+=============================================== ==============
+
+The worst paths run from the sequencer's ``accumulate_odd`` register to the
+accumulators of all eight MAC slices (17 to 18 cells deep, across the
+partition), then through the operand select of ``Q * f`` in the update
+unit. The first tree stage of the MAC slices, which bound timing with the
+adder map, keeps 101 ps.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

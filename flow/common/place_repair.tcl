@@ -2,10 +2,7 @@
 # waits for the clock tree.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-source $::env(PROJECT_ROOT)/flow/common/adder_nets.tcl
-guard_adder_nets 1
 repair_timing_helper -setup
-guard_adder_nets 0
 
 # Buffers from timing-driven placement and from this repair join no supply
 # net until the stored connection rules are applied again.

@@ -26,6 +26,3 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-
-# routing
-export MAX_ROUTING_LAYER = M7
