@@ -2,8 +2,8 @@
 # and the early sign-off runs judge each level's constraints.
 
 CI_OUT := build/signoff/ci
-CI_PARTITION_DB := build/sbe_partition/base/results/3_place.odb
-CI_ENGINE_NETLIST := build/ci/sbe_engine_early.v
+CI_PARTITION_DB := $(CURDIR)/build/sbe_partition/base/results/3_place.odb
+CI_ENGINE_NETLIST := $(CURDIR)/build/ci/sbe_engine_early.v
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-own
 ci: ci-model ci-function ci-own ci-flow ci-early
@@ -21,12 +21,12 @@ ci-own:
 	python3 scripts/xprop_check.py
 
 ci-flow: $(CI_PARTITION_DB)
-	CHECK_DB=$(CURDIR)/$(CI_PARTITION_DB) $(MAKE) --no-print-directory sbe_partition-check-floorplan CHECK_DB=$(CURDIR)/$(CI_PARTITION_DB)
+	$(MAKE) --no-print-directory sbe_partition-check-floorplan CHECK_DB=$(CI_PARTITION_DB)
 	CHECK_DB=$(CI_PARTITION_DB) openroad -no_init -no_splash -threads 1 -exit scripts/check_macros_supply.tcl
 
 $(CI_ENGINE_NETLIST): $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sbe_engine.json"))["files"]))') scripts/synth_engine_early.tcl
 	@mkdir -p $(dir $@)
-	EARLY_NETLIST=$(CURDIR)/$@ yosys -q -l $(dir $@)synth_engine_early.log -c scripts/synth_engine_early.tcl
+	EARLY_NETLIST=$@ yosys -q -l $(dir $@)synth_engine_early.log -c scripts/synth_engine_early.tcl
 
 ci-early: $(CI_PARTITION_DB) $(CI_ENGINE_NETLIST)
 	signoff run signoff/sbe_partition.toml --early $(CI_PARTITION_DB) -j 4 --out $(CI_OUT)/partition_early
