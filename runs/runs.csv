@@ -2,3 +2,8 @@ run,level,variant,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 part-rows16-place,sbe_partition,base,3_place,-0.0030,-0.0138,-0.0037,,,19216.9,16 rows per cycle; 37043 instances; util 57.4 %; first synthesis 40684
 part-rows8-place,sbe_partition,base,3_place,-0.0047,-0.0077,-0.0108,,,18621.8,8 rows per cycle; 28664 instances; util 54.2 %; SLVT 5.2 %; hold before tree
 top-dev-place,sbe_engine,dev,3_place,0.0143,0.0,-0.0119,,,90418.3,temporary views of the 16-row partition; die 293.76 x 307.80 um
+part-ci-place,sbe_partition,base,3_place,0.0454,0.0,-0.0094,,,18398.8,clean clone of commit fb875fb via make ci; outline 142.992 x 129.6 um; 31922 instances; util 58.6 %; SLVT 16.4 %; hold before tree
+part-cts,sbe_partition,base,4_cts,0.0054,0.0,0.0120,,,,after the tree and hold repair (3663 hold buffers)
+part-grt,sbe_partition,base,5_1_grt,,,,0,,,global route without overflow; 270736 um of wire
+top-dev8-place,sbe_engine,dev,3_place,0.0458,0.0,-0.0123,,,,views of the 8-row partition made from its placed database
+top-dev8-cts,sbe_engine,dev,4_cts,0.0034,0.0,-0.1025,,,,hold at FF not yet repaired (TNS -2.86 ns)
