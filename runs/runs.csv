@@ -7,3 +7,4 @@ part-cts,sbe_partition,base,4_cts,0.0054,0.0,0.0120,,,,after the tree and hold r
 part-grt,sbe_partition,base,5_1_grt,,,,0,,,global route without overflow; 270736 um of wire
 top-dev8-place,sbe_engine,dev,3_place,0.0458,0.0,-0.0123,,,,views of the 8-row partition made from its placed database
 top-dev8-cts,sbe_engine,dev,4_cts,0.0034,0.0,-0.1025,,,,hold at FF not yet repaired (TNS -2.86 ns)
+part-route1,sbe_partition,base,6_final,-0.0078,-0.0121,0.0003,0,5,18398.8,first routed partition; 5 M4 spacing markers where an SRAM's lowest pin meets the SRAM stacked below it; GDS streamed
