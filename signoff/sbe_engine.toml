@@ -61,3 +61,48 @@ reason = "a run leaves pending only once the load is disarmed and the write path
 module = "step_ctrl"
 text = ["coef_t_a <= time_sum[32]"]
 reason = "a run makes at most 65,536 passes with steps of at most 0xFFFF, so t + d stays at or below 0xFFFF0000 and never carries out of 32 bits"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request_toggle", "u_cdc_bridge.ack_toggle"]
+reason = "request and acknowledge toggles of the clock-domain bridge, each into a two-stage sync_cell of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.fab_reset_flag", "u_cdc_bridge.core_reset_flag", "u_cdc_bridge.u_fab_reset_to_core.q", "u_cdc_bridge.u_core_reset_to_fab.q"]
+reason = "reset exchange of the bridge: each side's reset flag, and its echo back, cross through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_step_ctrl.busy", "u_step_ctrl.done", "u_load_stream.armed", "u_load_stream.loaded"]
+reason = "core flags read by STATUS and the done interrupt, each bit through a sync_cell of its own into the fabric domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters only the core domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset pin enters only the fabric domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.launch_write", "u_cdc_bridge.launch_addr", "u_cdc_bridge.launch_wdata"]
+reason = "request fields held from launch until the acknowledge returns; the core loads them when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.answer_error", "u_cdc_bridge.f_rdata"]
+reason = "answer held from the acknowledge toggle until the next request; the fabric side takes it when u_ack_sync shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cfg_config", "u_ahb_slave.cfg_a0", "u_ahb_slave.cfg_c0", "u_ahb_slave.cfg_dt_init", "u_ahb_slave.cfg_dt_min", "u_ahb_slave.cfg_dt_max", "u_ahb_slave.cfg_grow", "u_ahb_slave.cfg_tol", "u_ahb_slave.cfg_passes", "u_ahb_slave.cfg_pshift", "u_ahb_slave.cfg_seed"]
+reason = "configuration held in the fabric domain while START crosses (writes wait with ahb_hreadyout low); the snapshot's clock gate opens on the core request that u_request_sync brings"

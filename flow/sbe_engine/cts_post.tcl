@@ -91,29 +91,6 @@ proc leads_to {iterm} {
   return both
 }
 
-# The loads that lead to the top's registers alone, on the last net that
-# the partitions share with them.
-proc port_loads {block port} {
-  set net [[$block findBTerm $port] getNet]
-  while {1} {
-    set loads {}
-    set shared ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      switch [leads_to $iterm] {
-        top {lappend loads $iterm}
-        both {set shared $iterm}
-      }
-    }
-    if {$shared eq "" || [llength $loads]} {
-      return $loads
-    }
-    set net [[[$shared getInst] getFirstOutput] getNet]
-  }
-}
-
 proc plain_name {name} {
   return [regsub -all {[][/\.]+} $name _]
 }
@@ -152,7 +129,7 @@ proc insert_delay {block master loads count name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set input [odb::dbNet_create $block "${name}_$index"]
+    set input [odb::dbNet_create $block "[regsub {^clkbuf} $name clknet]_$index"]
     $input setSigType CLOCK
     [$buffer findITerm Y] connect $input
   }
@@ -180,6 +157,26 @@ proc partition_insertion {lib_file} {
     lappend delays [expr {($rise + $fall) / 2.0}]
   }
   return [mean $delays]
+}
+
+# A root buffer on each clock port takes the tree that the builder grew.
+# Delay for the whole tree goes in front of it, and delay for the ungated
+# registers alone behind it.
+foreach port {core_clk fab_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set root [odb::dbInst_create $block $delay_master clkbuf_root_$port]
+  $root setLocation [$box xMax] [$box yMin]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $net
+  set root_net [odb::dbNet_create $block clknet_root_$port]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
 }
 
 # gated subtrees and the partition feed
@@ -210,8 +207,7 @@ $feed setPlacementStatus PLACED
 set feed_net [odb::dbNet_create $block core_clk_partitions]
 $feed_net setSigType CLOCK
 [$feed findITerm Y] connect $feed_net
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set clearance [expr {round(($halo_y + 0.54) * $dbu)}]
+set clearance [expr {round($::env(PARTITION_CLOCK_CLEARANCE) * $dbu)}]
 set cell_height [$delay_master getHeight]
 foreach entry $::partition_clock_pins {
   lassign $entry name mterm
@@ -239,7 +235,7 @@ lappend grown_nets [$feed_net getName]
 # its settings are reset, and its dummy loads would take names in use.
 reset_cts_config
 clock_tree_synthesis -clk_nets [join $grown_nets " "] -sink_clustering_enable -repair_clock_nets \
-  -no_insertion_delay -dont_use_dummy_load \
+  -no_insertion_delay -dont_use_dummy_load -no_obstruction_aware \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST)
 estimate_parasitics -placement
@@ -248,13 +244,16 @@ estimate_parasitics -placement
 # Each gate takes its clock from a tap buffer beside the driver of a
 # register-tree net, so that its wire does not load the tree. The net is
 # the one whose arrival, with the tap, the wire, the gate and its subtree,
-# brings the gate's registers to the mean arrival of the ungated registers.
-# The tap's delay follows its distance to the gate, fitted on every round.
+# brings the gate's registers nearest to the mean arrival of the ungated
+# registers. The tap's delay follows its distance to the gate, fitted on
+# every round. A gate moves only for a gain of 8 ps, or the rounds chase
+# the small shifts that each move causes.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $gates {
   lassign $entry gate port
   set clock_pin [$gate findITerm CLK]
   set tree_net [$clock_pin getNet]
-  set tap [odb::dbInst_create $block $delay_master clkbuf_tap_[plain_name [$gate getName]]]
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_[plain_name [$gate getName]]]
   $tap setLocation {*}[[[driver_iterm $tree_net] getInst] getLocation]
   $tap setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clknet_tap_[plain_name [$gate getName]]]
@@ -266,9 +265,17 @@ foreach entry $gates {
 }
 estimate_parasitics -placement
 
+set tap_fits [dict create]
+
+proc gate_offset {gate target} {
+  set registers [lmap iterm [gated_pins $gate] {rise_arrival $iterm}]
+  return [expr {[mean $registers] - $target}]
+}
+
 foreach port {core_clk fab_clk} {
+  set root_net [$block findNet clknet_root_$port]
   set nets {}
-  foreach net [register_tree $block $port] {
+  foreach net [buffer_tree $root_net] {
     if {![string match clknet_tap_* [$net getName]]} {
       lappend nets $net
     }
@@ -285,14 +292,8 @@ foreach port {core_clk fab_clk} {
     set candidates {}
     foreach net $nets {
       set driver [driver_iterm $net]
-      if {$driver ne ""} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend candidates [list $net [rise_arrival $driver] $x $y]
-      } else {
-        set box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
-        set first [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {rise_arrival $iterm}]]
-        lappend candidates [list $net $first [$box xMax] [$box yMin]]
-      }
+      lassign [[$driver getInst] getLocation] x y
+      lappend candidates [list $net [rise_arrival $driver] $x $y]
     }
 
     # tap delay against distance, a straight line through the gates
@@ -305,38 +306,44 @@ foreach port {core_clk fab_clk} {
       lappend samples [list $distance [expr {[rise_arrival [$gate findITerm CLK]] - [rise_arrival [$tap findITerm A]]}]]
     }
     set slope 0.0
-    set count [llength $samples]
     set mean_distance [mean [lmap sample $samples {lindex $sample 0}]]
     set mean_delay [mean [lmap sample $samples {lindex $sample 1}]]
     set spread [tcl::mathop::+ 0.0 {*}[lmap sample $samples {expr {([lindex $sample 0] - $mean_distance) ** 2}}]]
-    if {$count > 1 && $spread > 0} {
+    if {[llength $samples] > 1 && $spread > 0} {
       set slope [expr {[tcl::mathop::+ 0.0 {*}[lmap sample $samples {
         expr {([lindex $sample 0] - $mean_distance) * ([lindex $sample 1] - $mean_delay)}}]] / $spread}]
     }
     set intercept [expr {$mean_delay - $slope * $mean_distance}]
+    dict set tap_fits $port [list $intercept $slope]
 
     set offsets {}
     set moved 0
     foreach gate $port_gates {
       set tap [$block findInst clkbuf_tap_[plain_name [$gate getName]]]
+      set tap_input [$tap findITerm A]
       set clock_pin [$gate findITerm CLK]
-      set behind [expr {[mean [lmap iterm [gated_pins $gate] {rise_arrival $iterm}]] - [rise_arrival $clock_pin]}]
-      lappend offsets [expr {[rise_arrival $clock_pin] + $behind - $target}]
+      set offset [gate_offset $gate $target]
+      lappend offsets $offset
       lassign [$gate getLocation] gate_x gate_y
+      lassign [$tap getLocation] tap_x tap_y
+      set distance [expr {double(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / $dbu}]
+      set tap_delay [expr {[rise_arrival $clock_pin] - [rise_arrival $tap_input]}]
+      set residual [expr {$tap_delay - $intercept - $slope * $distance}]
+      set behind [expr {$offset + $target - [rise_arrival $clock_pin]}]
       set best ""
       foreach candidate $candidates {
         lassign $candidate net arrival x y
         set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-        set error [expr {abs($arrival + $intercept + $slope * $distance + $behind - $target)}]
+        set error [expr {abs($arrival + $intercept + $slope * $distance + $residual + $behind - $target)}]
         set cost [expr {$error + 0.05 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
           set best $net
           set best_cost $cost
+          set best_error $error
           set best_place [list $x $y]
         }
       }
-      set tap_input [$tap findITerm A]
-      if {[$tap_input getNet] ne $best} {
+      if {[$tap_input getNet] ne $best && abs($offset) - $best_error > 8.0} {
         $tap_input disconnect
         $tap_input connect $best
         $tap setLocation {*}$best_place
@@ -345,22 +352,53 @@ foreach port {core_clk fab_clk} {
     }
     utl::info FLW 944 [format "%s: gated registers %.1f to %.1f ps from the ungated mean of %.1f ps, tap %.1f ps + %.2f ps/um, %d gates moved" \
       $port [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target $intercept $slope $moved]
+    estimate_parasitics -placement
+    if {!$moved} {
+      break
+    }
+  }
 
-    # Gates that stay late even on the earliest nets hold the ungated
-    # registers back instead.
-    set late [mean $offsets]
-    if {!$moved && $late > 8.5} {
+  # A gate still late moves its tap to the root. One late even there holds
+  # the ungated registers back, and a gate early gets buffers behind its
+  # tap, BUFx12f at about 17 ps each.
+  set root [$block findInst clkbuf_root_$port]
+  for {set round 0} {$round < 5} {incr round} {
+    set target [mean [lmap iterm $ungated {rise_arrival $iterm}]]
+    set offsets [lmap gate $port_gates {gate_offset $gate $target}]
+    set changed 0
+    set late 0.0
+    foreach gate $port_gates offset $offsets {
+      set tap [$block findInst clkbuf_tap_[plain_name [$gate getName]]]
+      set tap_input [$tap findITerm A]
+      if {$offset > 8.5 && [$tap_input getNet] ne $root_net} {
+        $tap_input disconnect
+        $tap_input connect $root_net
+        $tap setLocation {*}[$root getLocation]
+        incr changed
+      } elseif {$offset > 8.5} {
+        set late [expr {max($late, $offset)}]
+      } elseif {$offset < -8.5} {
+        insert_delay $block $delay_master [list [$gate findITerm CLK]] [expr {int(round(-$offset / 17.0))}] \
+          clkbuf_trim_[plain_name [$gate getName]]_$round
+        incr changed
+      }
+    }
+    if {$late > 8.5} {
       set loads {}
-      foreach iterm [port_loads $block $port] {
-        if {![string match clkbuf_tap_* [[$iterm getInst] getName]]} {
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_tap_* [[$iterm getInst] getName]]} {
           lappend loads $iterm
         }
       }
-      insert_delay $block $delay_master $loads [expr {int(round($late / 17.0))}] clkbuf_${port}_delay_$round
-      set moved 1
+      insert_delay $block $delay_master $loads [expr {int(round($late / 17.0))}] clkbuf_${port}_ungated_$round
+      incr changed
     }
     estimate_parasitics -placement
-    if {!$moved} {
+    set target [mean [lmap iterm $ungated {rise_arrival $iterm}]]
+    set offsets [lmap gate $port_gates {gate_offset $gate $target}]
+    utl::info FLW 948 [format "%s: gated registers %.1f to %.1f ps from the ungated mean of %.1f ps after %d changes" \
+      $port [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target $changed]
+    if {!$changed} {
       break
     }
   }
@@ -383,7 +421,7 @@ for {set round 0} {$round < 6} {incr round} {
   set changed 0
   set count [expr {int(round(($latest - $registers) / 17.0))}]
   if {$count > 0} {
-    insert_delay $block $delay_master [port_loads $block core_clk] $count clkbuf_core_clk_top_$round
+    insert_delay $block $delay_master [list [[$block findInst clkbuf_root_core_clk] findITerm A]] $count clkbuf_core_clk_top_$round
     set changed 1
   }
   foreach entry $::partition_clock_pins arrival $arrivals {
@@ -401,20 +439,59 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# SRAM clock pins onto the nearest leaf of the register tree
-set leaves [leaf_nets $block core_clk]
+# SRAMs
+# Their inputs want 50 ps of hold at every corner, several buffers on each
+# of a few hundred pins. Each SRAM is clocked about 40 ps ahead of the
+# registers instead, from a tap like the gates', which its input paths can
+# afford and its read paths gain.
+lassign [dict get $tap_fits core_clk] intercept slope
+set root_net [$block findNet clknet_root_core_clk]
+set candidates {}
+foreach net [buffer_tree $root_net] {
+  set driver [driver_iterm $net]
+  if {$driver ne "" && ![string match clknet_tap_* [$net getName]]} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net [rise_arrival $driver] $x $y]
+  }
+}
+set target [expr {[mean [lmap iterm [register_pins [buffer_tree $root_net]] {rise_arrival $iterm}]] - $::env(SRAM_CLOCK_LEAD)}]
 foreach entry $::macro_clock_pins {
   lassign $entry name mterm
   set iterm [[$block findInst $name] findITerm $mterm]
   set box [$iterm getBBox]
-  $iterm connect [nearest_net $leaves [$box xCenter] [$box yCenter]]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {double(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / $dbu}]
+    set cost [expr {abs($arrival + $intercept + $slope * $distance - $target) + 0.05 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_place [list $x $y]
+    }
+  }
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_[plain_name $name]_$mterm]
+  $tap setLocation {*}$best_place
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clknet_tap_[plain_name $name]_$mterm]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $best
+  [$tap findITerm Y] connect $tap_net
+  $iterm connect $tap_net
 }
+estimate_parasitics -placement
+set leads [lmap entry $::macro_clock_pins {
+  lassign $entry name mterm
+  expr {$target + $::env(SRAM_CLOCK_LEAD) - [rise_arrival [[$block findInst $name] findITerm $mterm]]}
+}]
+utl::info FLW 949 [format "SRAM clock pins %.1f to %.1f ps ahead of the registers" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

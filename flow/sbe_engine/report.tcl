@@ -78,6 +78,28 @@ if {[info exists ::env(WATCHED_MACRO_INPUTS)]} {
   }
 }
 
+# clock arrival at the registers, slowest corner, once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  puts $summary "\nclock arrival at register clock pins (ps: min, mean, max)"
+  foreach clock {core_clk fab_clk} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock] -cells] -filter "is_clock && direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals]} {
+      puts $summary [format "  %-8s %6.1f %6.1f %6.1f  (%d registers)" $clock [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sbe_partition" *] -filter "name == core_clk"] {
+    puts $summary [format "  %-8s pin %6.1f" [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # area and threshold voltage mix
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
