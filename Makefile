@@ -142,6 +142,7 @@ LEVELS := sbe_partition
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # files of the partition's own that the common rules do not name
+$(sbe_partition_RESULTS)/2_2_floorplan_macro.odb: flow/sbe_partition/macro_plan.tcl
 $(sbe_partition_RESULTS)/5_1_grt.odb: flow/sbe_partition/route.mk flow/sbe_partition/grt_post.tcl
 $(sbe_partition_RESULTS)/6_final.odb: flow/sbe_partition/final_report.tcl
 

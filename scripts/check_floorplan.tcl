@@ -109,7 +109,7 @@ foreach inst $couplings {
   lassign [dict get $coupling_plan $index] column row orientation
   set box [$inst getBBox]
   set x_error [expr {abs([$box xMin] - [$core xMin] - [lindex $column_x $column])}]
-  set y_error [expr {abs([$box yMin] - [$core yMin] - $row * $sram_height)}]
+  set y_error [expr {abs([$box yMin] - [$core yMin] - $row * ($sram_height + round($stack_gap * $dbu)))}]
   verdict [expr {[$inst getOrient] eq $orientation && $x_error <= $grid && $y_error <= $grid}] \
     "SRAM $index [$inst getOrient] at column $column row $row, planned $orientation"
 }

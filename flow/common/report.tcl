@@ -80,8 +80,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[regexp {^FILLER|^DECAP} [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^TAPCELL|^FILLER|^DECAP} [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]]} {
     continue
   }
   incr cells
@@ -91,7 +94,7 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "\ncore %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f %%" \
   $core_area $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-puts $summary "instances without taps: $cells"
+puts $summary "instances without taps or fill: $cells"
 dict for {flavour count} $flavours {
   puts $summary [format "  %-2s %6d %5.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
 }

@@ -48,7 +48,7 @@ foreach inst $couplings {
   }
   lassign [dict get $coupling_plan $index] column row orientation
   set x [lindex $column_x $column]
-  set y [expr {$base_y + $row * $sram_height}]
+  set y [expr {$base_y + $row * ($sram_height + $stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -60,7 +60,7 @@ if {[llength $states] != 1} {
 }
 set state [lindex $states 0]
 set state_width [expr {double([[$state getMaster] getWidth]) / $dbu}]
-place_macro -macro_name [$state getName] -location [list [expr {$core_x + $core_width - $state_width}] [expr {$base_y + 2 * $sram_height}]] \
+place_macro -macro_name [$state getName] -location [list [expr {$core_x + $core_width - $state_width}] [expr {$base_y + 2 * ($sram_height + $stack_gap)}]] \
   -orientation $state_orientation
 
 foreach inst [concat $couplings $states] {

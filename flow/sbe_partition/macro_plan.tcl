@@ -16,3 +16,8 @@ set coupling_plan {
 
 set state_master fakeregfile_128x64
 set state_orientation R0
+
+# Stacked macros stand two M4 pitches apart. The lowest pin of each master
+# is 48 nm above its edge, and wide metal such as the obstruction of the
+# macro below needs 72 nm.
+set stack_gap 0.096
