@@ -37,6 +37,11 @@ what = "unread_input"
 names = ["cfg_word"]
 reason = "cfg_word bits 15:14 carry the wall code of the late change and bits 13:1 are reserved; the base revision reads bit 0 only"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode belongs to the engine's test interface; inside the partition scan_en alone selects shift and opens the clock gates, so the port has no load"
+
 # port budgets: every port is registered on both sides, and the top's side
 # of each path gets 60 % of the period (derived in the floorplan document)
 [[timing.port]]

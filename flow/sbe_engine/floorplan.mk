@@ -3,7 +3,7 @@
 # pairs apart by the channel. The east pair and the upper pair start on the
 # 0.432 um and 0.27 um grids, where M5 tracks, sites and rows of both levels
 # line up, so the die follows the partition's abstract.
-export SPINE_HEIGHT = 48.6
+export SPINE_HEIGHT = 59.4
 export CHANNEL_WIDTH = 4.32
 PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_LEF) 2>/dev/null)
 ifneq ($(words $(PARTITION_SIZE)),2)

@@ -1,6 +1,7 @@
 # Partitions in the corners, the upper pair mirrored about the x axis so
-# that every pin edge faces the spine. The SRAMs stand at the centre of the
-# spine, where the broadcast is equally far from the four pin fields.
+# that every pin edge faces the spine. The position SRAMs stand at the
+# centre of the spine, where the broadcast is equally far from the four pin
+# fields.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -58,11 +59,9 @@ set centre_y [expr {($spine_low + $spine_high) / 2}]
 
 # SRAMs
 # A is mirrored west of the centre line and B stands east of it, so their
-# pins face each other across the broadcast logic. The pump SRAM is mirrored
-# west of A, its pins toward the step controller. Origins on the 0.432 um
+# pins face each other across the broadcast logic. Origins on the 0.432 um
 # and 2.16 um grids keep sites, rows and M4 pin tracks in line.
 set broadcast_gap 10.8
-set pump_gap 10.8
 
 set positions [macro_insts $block fakeregfile_128x64]
 set sram_a ""
@@ -91,9 +90,13 @@ if {[llength $pumps] != 1} {
 set pump [lindex $pumps 0]
 set pump_width [expr {double([[$pump getMaster] getWidth]) / $dbu}]
 set pump_height [expr {double([[$pump getMaster] getHeight]) / $dbu}]
+# About a thousand nets cross the middle of the spine between the west
+# partitions and the position store, and a column of SRAMs leaves them M6
+# and the rows above and below it. The pump SRAM stands at the east end of
+# the spine, where two hundred cross, its pins facing west.
 set pump_y [snap [expr {$centre_y - $pump_height / 2}] 2.16]
-set pump_x [snap [expr {$a_x - $pump_gap - $pump_width}] 0.432]
-place_macro -macro_name [$pump getName] -location [list $pump_x $pump_y] -orientation MY
+set pump_x [expr {0.432 * floor(($die_width - $pump_width) / 0.432)}]
+place_macro -macro_name [$pump getName] -location [list $pump_x $pump_y] -orientation R0
 
 # rtl_macro_placer runs after this script and leaves fixed macros alone
 foreach inst [concat $partitions $positions $pumps] {
