@@ -36,7 +36,7 @@ the placed partition, so they are estimates.
 | partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 56.1 % at synthesis, ratio 1.103 | part-ci-place |
 | SLVT share of cells | at most 32 % at each level | partition 16.4 %, top 18.5 % | part-ci-place, top-dev-place |
 | channels between partitions | at most 10 um | 4.32 um | top-dev-place |
-| routing | partition M1 to M6, top to M7 | partition global route without overflow; detailed route running at the end of the session | part-grt |
+| routing | partition M1 to M6, top to M7 | partition routed once: 0 overflow, 5 DRC markers at SRAM seams (fixed in the floorplan, rerun not finished), setup -7.8 ps, hold +0.3 ps | part-route1 |
 | static IR drop | 0.75 % partition, 2.25 % top | not yet run | |
 | testbench | passes against the model | 8 runs pass; mutants 27/30 and 19/20 (engine), 27/30 and 16/20 (partition); lines and branches 100 % with listed exclusions | CI |
 
@@ -55,7 +55,8 @@ Closed:
   minutes.
 
 Open:
-- Routing, GDS and abstract views of both levels, the top's clock tree
+- A clean routed partition (the first route left five markers, now fixed in
+  the floorplan), abstract views of the partition, routing and GDS of the top, the top's clock tree
   (hold at FF), the top's placement on the final partition views, and
   every sign-off check after placement. Nothing is signed off.
 - CI takes about 28 minutes, above the aim of 20, mostly in mutants.
