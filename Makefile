@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 FLOW_VARIANT ?= base
-NUM_CORES := 4
+NUM_CORES := 8
 
 # The platform config overwrites DONT_USE_CELLS, so it is given here. DFFHQx4
 # has no scan twin and must never be mapped.

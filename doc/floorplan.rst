@@ -65,15 +65,20 @@ each pair is mirrored so that both SRAMs of a pair face the channel between
 them. SRAMs 1 and 2 stand back to back in the middle without a channel. The
 outer columns touch the west and east core edges, and the south row touches
 the south core edge, because rows narrower than 14 um beside a macro get no
-tap cells. The two rows of SRAMs abut, so each channel runs without a break
-from the south edge into the control band. The four columns take 66.88 um,
+tap cells. The two rows of SRAMs stand 0.096 um apart, closer than any row,
+so each channel runs without a break from the south edge into the control
+band. The four columns take 66.88 um,
 and the two channels share the rest of the core width, 37.84 um each.
 
 Each macro origin is placed on a multiple of the M4 pitch (0.048 um), which
 puts every SRAM pin on an M4 track. The south row therefore starts at
-0.288 um, one M4 pitch above the core edge rounded up, and the north row at
-42.288 um. The state SRAM stands on top of SRAM 3 at the east end of the
-band, with its pins facing west toward the update unit.
+0.288 um, one M4 pitch above the core edge rounded up, the north row at
+42.384 um and the state SRAM at 84.48 um, on top of SRAM 3 at the east end
+of the band, with its pins facing west toward the update unit. A stacked
+macro stands two M4 pitches (0.096 um) above the one below. The lowest pin
+of both masters lies 0.048 um above the macro's edge, and wide metal, which
+includes the M4 obstruction of the macro below, needs 0.072 um. Abutted
+macros left five M4 spacing violations that the router could not remove.
 
 Keep-outs
 ~~~~~~~~~
@@ -118,14 +123,17 @@ Power grid
 shape                     layer    width     pitch     direction
 ========================= ======== ========= ========= ==========
 followpin rails           M1, M2   0.018 um  0.54 um   horizontal
-core straps               M5       0.12 um   5.4 um    vertical
+core straps               M5       0.12 um   2.7 um    vertical
 core straps and pins      M6       0.288 um  5.4 um    horizontal
 SRAM straps               M5       0.12 um   2.7 um    vertical
 ========================= ======== ========= ========= ==========
 
 The VDD and VSS pins of both SRAM masters are M4 rails across the whole
-macro. The SRAM straps cross them at twice the density of the core straps
-and connect to the M6 straps above. The M6 straps are the supply pins of the
+macro. The SRAM straps cross them and connect to the M6 straps above.
+Each M5 strap is a VDD and VSS pair 0.072 um apart. The core straps were
+first 5.4 um apart, and the rails between them dropped 1.04 % of the supply
+(7.3 mV) under the clock buffers, against the partition's budget of
+0.75 %. The M6 straps are the supply pins of the
 partition. Signals route on M2 to M6 and nothing is drawn above M6, which
 belongs to the top.
 
@@ -273,7 +281,7 @@ and is computed by the flow each time it reads the abstract:
 * ``x_E = w + c``, rounded up to a multiple of 0.432 um, with the channel
   ``c = 4.32 um``;
 * ``y_N = h + s``, rounded up to a multiple of 0.27 um, with the spine height
-  ``s = 48.6 um``;
+  ``s = 59.4 um``;
 * the die is ``(x_E + w) x (y_N + h)``, and the core area is the die.
 
 0.432 um is the least common multiple of the site width (0.054 um) and the
@@ -282,43 +290,48 @@ and its edges on site boundaries. 0.27 um is the row height. Mirroring
 about the x axis leaves the x position of every pin unchanged, so the upper
 pair needs no other alignment.
 
-The spine height is set by the pump SRAM, 42.0 um high, with a row halo of
-1.08 um above and below it, which gives 44.16 um. 48.6 um (180 rows)
-leaves about 2 um more at each end, so that the pump SRAM's placement halo
-stays clear of the partitions' own. The channel carries no logic. Its 4.32 um
-are exactly the row halo of the partitions on both sides (2.16 um each), so
-it has no rows, and only the M7 to M9 grid crosses it.
+The spine height is set by the traffic along it. About 1,050 nets cross the
+middle of the spine, between the west partitions and the host pins on one
+side and the position store on the other. Where the position SRAMs stand,
+which block M1 to M4 over 33.6 um, these nets have only M6 and the rows
+above and below the SRAMs. At 48.6 um global routing did not converge.
+59.4 um (220 rows) leaves about 1,500 horizontal tracks past the SRAMs,
+and global routing ends without overflow. The channel carries no logic.
+Its 4.32 um are exactly the row halo of the partitions on both sides
+(2.16 um each), so it has no rows, and only the M7 to M9 grid crosses it.
 
-For the partition outline of 144.72 x 129.60 um the figures are:
+For the partition outline of 142.992 x 129.6 um the figures are:
 
 =========================== ==================================
 quantity                    value
 =========================== ==================================
-die                         293.76 x 307.80 um
-spine                       129.60 to 178.20 um, 48.6 um high
+die                         290.304 x 318.6 um
+spine                       129.6 to 189.0 um, 59.4 um high
 channels, 0 to 1 and 2 to 3 4.32 um
-``x_E``, ``y_N``            149.04 um, 178.20 um
+``x_E``, ``y_N``            147.312 um, 189.0 um
 =========================== ==================================
 
 Spine
 ~~~~~
 
 The host interfaces, ``cdc_bridge`` and the coupling load stream sit at the
-west end of the spine, where the placer keeps them near the host pins. The two position SRAMs
-stand at the centre of the spine, where the broadcast has the same distance
-to the pin fields of all four partitions. SRAM A is mirrored (MY) west of
-the centre line and SRAM B stands east of it, so that their pins, on the
-west edge of the master, face each other across a 10.8 um gap where the
-broadcast logic is placed. The pump SRAM stands 10.8 um west of
-SRAM A, mirrored, with its pins toward the step controller.
+west end of the spine, where the placer keeps them near the host pins. The
+two position SRAMs stand at the centre of the spine, where the broadcast
+has the same distance to the pin fields of all four partitions. SRAM A is
+mirrored (MY) west of the centre line and SRAM B stands east of it, so that
+their pins, on the west edge of the master, face each other across a
+10.8 um gap where the broadcast logic is placed. The pump SRAM stands
+against the east end of the spine, where about 200 nets cross, with its
+pins facing west. A third SRAM column in the middle of the spine would
+leave the crossing nets fewer tracks than the position SRAMs do.
 
-================================= ====================== ============== ===========
-instance                          master                 size (um)      orientation
-================================= ====================== ============== ===========
-``u_position_store/u_sram_a``     ``fakeregfile_128x64`` 8.36 x 33.6    MY
-``u_position_store/u_sram_b``     ``fakeregfile_128x64`` 8.36 x 33.6    R0
-``u_pump_table/u_sram``           ``fakeram7_256x32``    8.36 x 42.0    MY
-================================= ====================== ============== ===========
+================================= ====================== ============== =========== ===============
+instance                          master                 size (um)      orientation place
+================================= ====================== ============== =========== ===============
+``u_position_store/u_sram_a``     ``fakeregfile_128x64`` 8.36 x 33.6    MY          west of centre
+``u_position_store/u_sram_b``     ``fakeregfile_128x64`` 8.36 x 33.6    R0          east of centre
+``u_pump_table/u_sram``           ``fakeram7_256x32``    8.36 x 42.0    R0          east end
+================================= ====================== ============== =========== ===============
 
 SRAM origins lie on a 0.432 um grid in x and a 2.16 um grid in y, so that
 their M4 pins stay on the M4 tracks and their edges on rows. Every macro
@@ -330,9 +343,10 @@ Host pins
 
 All 383 signal pins of the top, clocks and resets included, are on the west
 edge, within the spine and at least 2.16 um from the partitions, which
-gives 44.28 um of edge. The edge beside the partitions leads nowhere below
-M7. The pins use M4 and M6 at a spacing of at least two tracks, which
-offers 806 places. The I/O placer orders them after the first global
+gives 55.08 um of edge. The edge beside the partitions leads nowhere below
+M7. The pins use M4 at a spacing of at least two tracks, which offers 573
+places. M6 is left out, because the supply straps of M6 reach the edge and
+the I/O placer set pins against them. The I/O placer orders them after the first global
 placement, nearest to the registers that they serve.
 
 Power grid
@@ -373,13 +387,61 @@ SRAM is taken at 2.5 mW and every other SRAM at 1.5 mW.
 Clock tree
 ~~~~~~~~~~
 
-The partitions stay on the tree as macro sinks, and the tree builder
-balances them against the insertion delay of their Liberty view
-(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``). The
-SRAMs' clock pins are taken off the clock net before the tree is built and
-joined to the nearest ungated leaf of the register tree afterwards, so
-that they are clocked with the registers that talk to them. The port
-budgets are read again against the built tree before timing repair.
+Clock wires are estimated on M5. The RTL's clock gates are ``ICGx1``, too
+weak for subtrees of up to 1,064 registers, and the flow replaces all 45 by
+``ICGx4_ASAP7_75t_L``, which has the same pins. Before the tree is built,
+the clock gates, the partitions and the SRAMs are taken off the clock
+nets, and the builder grows plain register trees for the ungated
+registers of ``core_clk`` and ``fab_clk``. Left to itself, the builder
+puts gates, partitions and SRAMs on one macro tree and delays every
+register to match it, which gave 600 to 950 ps of latency at the slow
+corner and 250 ps between registers of the spine. Its obstruction-aware
+mode routes the trunk around the partitions and is turned off. The rest
+of the tree is built by the post-tree hook.
+
+* Each gate first takes its clock from the nearest leaf, and the builder
+  grows a subtree below it. The gate then takes its clock from a
+  ``BUFx4`` tap that stands beside the driver of a register-tree net. Of
+  all nets, the one is chosen whose arrival, with the tap, its wire, the
+  gate and the subtree, brings the gate's registers nearest to the mean
+  arrival of the ungated registers. A gate that stays early gets
+  ``BUFx12f`` buffers behind its tap. When a gate stays late even at the
+  root, the ungated registers get buffers instead.
+* Each partition takes its clock from a ``BUFx12f`` beside its clock pin,
+  just outside the halo, because the slew at the pin is not part of the
+  view's insertion delay. The builder joins the four buffers to one buffer
+  on ``core_clk``, with the partitions' insertion delay left out.
+* The partitions' registers are taken to arrive at the pin arrival plus
+  the middle of the view's ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` (each the mean of rise and fall). The middle
+  stands for the mean arrival that the partition's port budgets count
+  from. Whichever side arrives first, the top's registers or a partition,
+  gets ``BUFx12f`` buffers in front of it until both meet.
+* The SRAMs' clock pins join the nearest leaf of the register tree, so
+  that they are clocked with the registers that talk to them.
+
+The balance is judged at the slow corner. The port budgets are then read
+again against the built tree, and timing is repaired at both corners.
+Hold repair is allowed 40 % of the instance count in buffers, because
+every scan hop, every input port and every SRAM input needs at least one.
+
+Scan chains of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own registers form chains 8 to 15, six on ``core_clk`` and two
+on ``fab_clk``, stitched after the first global placement. The registers
+of each clock are cut into vertical stripes of equal count, one chain a
+stripe, and each stripe is walked in horizontal bands, east along one band
+and west along the next. The number of bands is even, so both ends of a
+chain face the scan pins on the west edge. A chain never ends on a stage
+of a ``sync_cell``, whose first stage would then drive a scan port. The
+list of each chain, in shift order, is in ``scan_chains.rpt``.
+
+Chains 0 to 7 run through the partitions as the RTL connects them,
+``scan_in[i]`` into partition 0 and the last partition, 3, into
+``scan_out[i]``. Partition 3 stands in the north-east corner, so each of
+these chains ends about 280 um from its scan pin. The route is buffered
+like any other net and is timed in both modes.
 
 Checks
 ~~~~~~

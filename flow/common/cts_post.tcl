@@ -1,4 +1,8 @@
-# macro clock pins onto the nearest leaf of the ungated register tree
+# macro clock pins beside the nearest leaf of the ungated register tree
+# An SRAM clock pin loads 25 fF, as much as fifty registers, and hung on a
+# leaf it made that leaf's registers up to 50 ps late. Each pin gets a leaf
+# buffer of its own instead, a copy of the nearest leaf buffer beside it and
+# on the same parent net, so the SRAM is clocked with the registers.
 set block [ord::get_db_block]
 
 proc ungated_leaf {net} {
@@ -50,7 +54,7 @@ foreach inst [$block getInsts] {
     }
     if {$drives_registers && [ungated_leaf $net]} {
       lassign [$inst getLocation] x y
-      lappend leaves [list $x $y $net]
+      lappend leaves [list $x $y $inst]
     }
   }
 }
@@ -58,6 +62,7 @@ if {[llength $::macro_clock_pins] && ![llength $leaves]} {
   utl::error FLW 942 "no ungated leaf of the register tree found"
 }
 
+set macro_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm original
   set box [$iterm getBBox]
@@ -65,18 +70,39 @@ foreach entry $::macro_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach leaf $leaves {
-    lassign $leaf x y net
+    lassign $leaf x y inst
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best
+
+  set parent ""
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[incr macro_buffers]"]
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+  $leaf setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $parent
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $leaf
+    }
+  }
+  $iterm connect $leaf
   if {![llength [$original getITerms]] && ![llength [$original getBTerms]]} {
     odb::dbNet_destroy $original
   }
 }
+
+global_connect
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1

@@ -25,7 +25,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # adds the clock driver's delay to every arc and the top drives the ports
 # itself. The derates stay in the model.
 set final [open $::env(RESULTS_DIR)/6_final.sdc]
-set constraints [open $::env(VIEWS_DIR)/${name}_$view.sdc w]
+set constraints [open $::env(OBJECTS_DIR)/views_$view.sdc w]
 set dropped 0
 foreach line [split [read $final] \n] {
   if {[string match set_driving_cell* $line]} {
@@ -39,6 +39,6 @@ close $constraints
 if {!$dropped} {
   utl::error FLW 972 "no input driver found in 6_final.sdc"
 }
-read_sdc $::env(VIEWS_DIR)/${name}_$view.sdc
+read_sdc $::env(OBJECTS_DIR)/views_$view.sdc
 
 write_timing_model -library_name ${name}_$view $::env(VIEWS_DIR)/${name}_$view.lib

@@ -1,8 +1,6 @@
-# Writes the top's supply bumps as sign-off feed points. Each rail has bumps
-# on a 40 um pitch, VDD and VSS offset by half a pitch in both directions,
-# and each bump is given as points on the rail's M9 straps under its 16 um
-# pad. Run on the floorplan database:
-#   BUMPS_DB=... BUMPS_OUT=flow/sbe_engine/power_sources.toml openroad -exit flow/sbe_engine/bumps.tcl
+# Each rail has bumps on a 40 um pitch, VDD and VSS offset by half a pitch
+# in both directions. Sign-off takes each bump as points on the rail's M9
+# straps under its 16 um pad.
 set bump_pitch 40.0
 set pad_size 16.0
 set first_bump {VDD {20.0 20.0} VSS {40.0 40.0}}

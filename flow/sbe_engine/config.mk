@@ -49,9 +49,10 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 
 # Host pins are limited to the west end of the spine, which the common pin
-# order cannot express.
+# order cannot express. They stay off M6, where the I/O placer put pins
+# against the supply straps that end on the west edge.
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
-export IO_PLACER_H = M4 M6
+export IO_PLACER_H = M4
 
 # The scan pins are on the west edge, so the top's chains are stitched to
 # start and end there.

@@ -13,9 +13,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 # outside its placement halo.
 export PARTITION_CLOCK_CLEARANCE = 2.7
 
-# SRAMs are clocked this far ahead of the registers, in ps at the slow corner.
-export SRAM_CLOCK_LEAD = 40
-
 # Hold repair takes about one buffer a scan hop and two on each input port,
 # over the 20 % of the instance count that the resizer allows by default.
 export HOLD_BUFFER_PERCENT = 40

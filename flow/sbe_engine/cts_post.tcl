@@ -150,7 +150,7 @@ proc partition_insertion {lib_file} {
   set delays {}
   foreach kind {min max} {
     set at [string first "${kind}_clock_tree_path" $text]
-    if {$at < 0 || ![regexp {values\s*\(\s*"([0-9.]+)".*?values\s*\(\s*"([0-9.]+)"} \
+    if {$at < 0 || ![regexp {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} \
         [string range $text $at [expr {$at + 400}]] -> rise fall]} {
       utl::error FLW 946 "no ${kind}_clock_tree_path in $lib_file"
     }
@@ -265,8 +265,6 @@ foreach entry $gates {
 }
 estimate_parasitics -placement
 
-set tap_fits [dict create]
-
 proc gate_offset {gate target} {
   set registers [lmap iterm [gated_pins $gate] {rise_arrival $iterm}]
   return [expr {[mean $registers] - $target}]
@@ -314,7 +312,6 @@ foreach port {core_clk fab_clk} {
         expr {([lindex $sample 0] - $mean_distance) * ([lindex $sample 1] - $mean_delay)}}]] / $spread}]
     }
     set intercept [expr {$mean_delay - $slope * $mean_distance}]
-    dict set tap_fits $port [list $intercept $slope]
 
     set offsets {}
     set moved 0
@@ -439,53 +436,14 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# SRAMs
-# Their inputs want 50 ps of hold at every corner, several buffers on each
-# of a few hundred pins. Each SRAM is clocked about 40 ps ahead of the
-# registers instead, from a tap like the gates', which its input paths can
-# afford and its read paths gain.
-lassign [dict get $tap_fits core_clk] intercept slope
-set root_net [$block findNet clknet_root_core_clk]
-set candidates {}
-foreach net [buffer_tree $root_net] {
-  set driver [driver_iterm $net]
-  if {$driver ne "" && ![string match clknet_tap_* [$net getName]]} {
-    lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net [rise_arrival $driver] $x $y]
-  }
-}
-set target [expr {[mean [lmap iterm [register_pins [buffer_tree $root_net]] {rise_arrival $iterm}]] - $::env(SRAM_CLOCK_LEAD)}]
+# SRAM clock pins onto the nearest leaf of the register tree
+set leaves [leaf_nets $block core_clk]
 foreach entry $::macro_clock_pins {
   lassign $entry name mterm
   set iterm [[$block findInst $name] findITerm $mterm]
   set box [$iterm getBBox]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set distance [expr {double(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / $dbu}]
-    set cost [expr {abs($arrival + $intercept + $slope * $distance - $target) + 0.05 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_place [list $x $y]
-    }
-  }
-  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_[plain_name $name]_$mterm]
-  $tap setLocation {*}$best_place
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block clknet_tap_[plain_name $name]_$mterm]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $best
-  [$tap findITerm Y] connect $tap_net
-  $iterm connect $tap_net
+  $iterm connect [nearest_net $leaves [$box xCenter] [$box yCenter]]
 }
-estimate_parasitics -placement
-set leads [lmap entry $::macro_clock_pins {
-  lassign $entry name mterm
-  expr {$target + $::env(SRAM_CLOCK_LEAD) - [rise_arrival [[$block findInst $name] findITerm $mterm]]}
-}]
-utl::info FLW 949 [format "SRAM clock pins %.1f to %.1f ps ahead of the registers" \
-  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1

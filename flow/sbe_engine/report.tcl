@@ -1,5 +1,3 @@
-# Timing, area and a layout picture of the stage that sources this file,
-# 3_place unless ::report_stage says otherwise.
 set stage 3_place
 if {[info exists ::report_stage]} {
   set stage $::report_stage

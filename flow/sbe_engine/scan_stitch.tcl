@@ -1,9 +1,6 @@
-# The top's chains are stitched by location after the first global
-# placement. The registers of each clock are cut into vertical stripes of
-# equal count, one chain a stripe, and each stripe is walked in horizontal
-# bands, east along one band and west along the next. An even number of
-# bands brings the chain back to the west side of its stripe, so both ends
-# face the scan pins on the west edge.
+# The scan pins are on the west edge, so each stripe is walked in an even
+# number of horizontal bands, east and back west, and both ends of its chain
+# face them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -87,8 +84,7 @@ foreach entry $::env(SCAN_CHAINS) {
     set stripe [lrange $flops $start [expr {$start + $size - 1}]]
     incr start $size
 
-    # Bands are about as tall as the average step along them, which keeps
-    # the walk short. Their count is rounded to an even number.
+    # bands about as tall as the mean step along them
     set xs [lmap flop $stripe {lindex $flop 0}]
     set ys [lmap flop $stripe {lindex $flop 1}]
     set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], $dbu)}]

@@ -27,3 +27,10 @@ include $(LEVEL_DIR)/place.mk
 include $(LEVEL_DIR)/cts.mk
 include $(LEVEL_DIR)/route.mk
 include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# repair margins, over the common ones
+# Detailed routing cost the update unit's lanes 12 ps of setup against the
+# global route, and hold at FF fell from 10 ps to 1.5 ps. The top sees a
+# block's hold 4 to 6 ps worse than the block alone.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
