@@ -451,3 +451,19 @@ partitions. At the limit of 24 cycles for both, a pass takes 543 cycles from
 its first coupling read to the next pass's first, 31 cycles above its 512
 reads. The partitions return row group 7 after 18 cycles and the energy term
 after 6, so a pass takes 538 cycles (the workload run measures 538.01).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the commit that adds this section. The
+partition synthesizes to 31,772 cells with 4,417 um2 of standard cells and
+5,899 um2 of SRAM (abstract areas). At 56 % utilization that needs a core of
+18,421 um2. The partition outline is therefore fixed at a die of
+142.992 um x 129.60 um (core 142.56 um x 129.06 um, 18,399 um2, 56.1 % at
+synthesis), with a width to height ratio of 1.103. The derivation is in the
+floorplan document, section Partition floorplan and budgets.
+
+From the freeze on, an RTL change needs a reason from a run report, a
+review item or a failing test, which its commit names. The late change of
+the wall is not an RTL change of the frozen design. It is a patch in
+``eco/`` that the build applies to a copy.
