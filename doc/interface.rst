@@ -182,6 +182,11 @@ Configuration reset values: A0 ``0x8000``, C0 ``0x0400``, DT_INIT
 ``0x2000``, DT_MIN ``0x0100``, DT_MAX ``0x8000``, GROW 8, TOL 0, PASSES 100,
 PSHIFT 15, SEED 1, CONFIG 0, IRQ_EN 0.
 
+The top stores the wall code in CONFIG bits 15:14 and forwards it in
+``cfg_word``. The base revision of the partition ignores it, and the eco
+revision reads it as the engine specification describes in section Late
+change: partially inelastic wall.
+
 STATUS is read in the fabric domain from synchronized copies of the core's
 flags. Each bit is synchronized on its own, so the bits of one read may come
 from different core cycles. BUSY is high from a taken START to done, DONE

@@ -467,3 +467,64 @@ From the freeze on, an RTL change needs a reason from a run report, a
 review item or a failing test, which its commit names. The late change of
 the wall is not an RTL change of the frozen design. It is a patch in
 ``eco/`` that the build applies to a copy.
+
+Late change: partially inelastic wall
+-------------------------------------
+
+The lead customer's annealing recipe calls for partially inelastic walls,
+which arrived after the partition netlist was frozen. The change is made
+as an eco revision of the partition, and both revisions are delivered. The
+base revision is the frozen design and ships until the customer approves the
+recipe.
+
+In the eco revision, step 6 of the update of one spin keeps part of the
+momentum on a clamp. With the wall code ``k`` from ``cfg_word[15:14]``, a
+spin whose ``x1`` lies outside -16384 .. 16384 gets ``x2`` as before and
+
+* ``y2 = 0`` for ``k = 0``, as in the base revision;
+* ``y2 = -(y1 >>> k)`` for ``k`` of 1 to 3.
+
+``y1`` is the new momentum of step 3, which the base revision would have
+written before zeroing it. The shift is arithmetic and rounds toward minus
+infinity like every other shift. For ``k >= 1`` the result lies within
+-16383 .. 16384 and needs no saturation.
+
+==== ===================== ================ =================
+code ``y2`` on a clamp     ``y1 = 32767``   ``y1 = -32768``
+==== ===================== ================ =================
+0    0                     0                0
+1    ``-(y1 >>> 1)``       -16383           16384
+2    ``-(y1 >>> 2)``       -8191            8192
+3    ``-(y1 >>> 3)``       -4095            4096
+==== ===================== ================ =================
+
+Rounding matters for odd negative momenta (``y1 = -5`` with code 1 gives
+3, not 2). Only the working momentum of a clamped spin changes. Positions,
+returned positions and the momentum written into the candidate slot are
+formed as in the base revision.
+
+The top forwards CONFIG bits 15:0 as ``cfg_word`` and its RTL does not
+change. The base revision ignores bits 15:14. The eco revision registers
+them in two flip-flops of the update unit, which load in every cycle and
+have no reset, like the other configuration registers of the partition.
+``cfg_word`` holds still from a run's first ``st_valid`` to ``done``, and
+the first state write of a run follows that ``st_valid`` by more than 64
+cycles, so every write of a run uses the run's own code. The state that the
+final pass writes is never read, so a code that changes after ``done`` has
+no effect.
+
+The change sits on the single momentum select ahead of the state write-data
+register (review item R7). The lane merge feeds a shift by 1 to 3 bits, a
+negation and the select of the wall value. The eco revision is made by a
+script on the routed base database of the partition. Macros, the clock tree
+and the pins stay fixed, at most 300 instances may be added or moved, and
+the two new flip-flops join existing clock leaves and scan chains. The stage
+alone synthesizes to 196 cells against 83 in the base revision (Yosys with
+the ASAP7 RVT library at the SS corner), so the change adds an estimated 113
+cells, the two flip-flops included.
+
+The RTL and testbench changes are patches in ``eco/`` that ``make eco-rtl``
+applies to a copy of the frozen sources. The eco revision has its own
+sign-off configurations (``sbe_partition-eco`` and ``sbe_engine-eco``) with
+the limits of the base revision. Its tests are described in the
+verification plan, section Late change.

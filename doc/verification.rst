@@ -479,9 +479,9 @@ shows only in output timing that it leaves free, so no survivor is left open.
 Not covered
 -----------
 
-The wall code in CONFIG bits 15:14 is left at 0, because neither the
-specification nor the model gives it a meaning. Scan is held off, and
-``scan_out`` is not judged in functional mode. Pump contents are not relied on
+The runs above leave the wall code in CONFIG bits 15:14 at 0, because the
+base revision ignores it. The eco revision's run covers it (see Late change
+below). Scan is held off, and ``scan_out`` is not judged in functional mode. Pump contents are not relied on
 across a core reset, because the specification does not say whether a core
 reset keeps them, and the bench writes the pump again after each one.
 
@@ -510,3 +510,55 @@ chains of 655 and 654 flops. With the scan input of one flop in chain 3 tied
 low, the check fails on that chain (556 flops measured against 655, the
 pattern lost from step 1220) and finds 5,138 of the 5,237 scan flops in
 chains.
+
+Late change
+-----------
+
+The eco revision of the partition (engine specification, section Late
+change: partially inelastic wall) is tested by the same testbench, built from
+the copy that ``make eco-rtl`` patches in ``build/eco/src``. Its sign-off
+configurations name the design descriptions in ``eco/``, which list the
+copy's files and add a ninth run, ``+test=ecowalls +phase_ps=2890 +seed=9``.
+The eight runs of the base revision run on the eco revision as well, with
+the wall code at 0.
+
+The run loads each problem once at full rate and makes eight runs of 8
+passes with pump 0, DT_INIT 0x8000, DT_MAX 0xFFFF and SEED 0x2545F491, each
+against the model's eco revision. After each run CONFIG must read back with
+its wall code, and the run fails unless the case file uses all four codes.
+
+=========== ======= ====== ===== ========================= ==================
+mode        problem C0     codes clamps at +1 and -1       of them saturated
+=========== ======= ====== ===== ========================= ==================
+ballistic   2       0x2000 0..3  672 to 828, 671 to 774    212 to 259
+discrete    0       0x0800 0..3  445 to 1048, 482 to 1153  37 to 99
+=========== ======= ====== ===== ========================= ==================
+
+Clamps are counted where ``y1 >>> 1`` is not zero, so the wall has momentum
+to keep. The generator fails if a case does not saturate the momentum at
+both walls, has fewer than 100 clamps of unsaturated momentum at either
+wall, or gives the base revision's results with a code of 1 to 3. The four
+codes of a mode must give four different results. Three faults of the wall
+are put into the model, and each must change the results of some case at
+every code that it alters:
+
+* a one's complement in place of the negation (codes 1 to 3);
+* a shift that rounds toward zero (codes 1 to 3);
+* the two code bits swapped (codes 1 and 2).
+
+A single-bit difference in the momentum reaches the ports only through the
+8-bit positions, so such faults show in some cases and not in others. The
+case file is ``ecowalls.hex``, and ``--notes`` prints the counts of each
+case.
+
+After ``make eco-rtl``, ``signoff run signoff/sbe_partition_eco.toml
+--only design,bench`` passes all nine runs, and so does the engine's eco
+configuration. The ecowalls run ends at 84 us of simulated time. The same
+run fails on the base RTL at case 1, the first with a code other than 0,
+and on an eco RTL that drops the increment of the negation, at case 1 with
+one position 1 LSB off.
+
+The partition's eco configuration reaches 100 % of lines and branches,
+and its mutants give 27 of 30 and 16 of 20, with the survivors listed
+above. No mutant of that draw falls in the new logic. Gate-level simulation
+and the checks after synthesis have not been run on the eco revision.

@@ -23,6 +23,10 @@ INITIAL = "initial"
 NORMAL = "normal"
 RESTORE = "restore"
 
+# partition revisions, of which only the eco one reads the wall code in CONFIG bits 15:14
+BASE = "base"
+ECO = "eco"
+
 REGISTER_WIDTHS = {
     "config": 16,
     "a0": 16,
@@ -74,6 +78,10 @@ class Config:
     @property
     def discrete(self):
         return bool(self.config & 1)
+
+    @property
+    def wall_code(self):
+        return (self.config >> 14) & 3
 
 
 @dataclass
@@ -131,7 +139,9 @@ def centre_position(p):
     return np.where(p >= 64, ONE, np.where(p <= -64, -ONE, p * 256 + 128))
 
 
-def step_spins(x, y, f, P, Q, R):
+def step_spins(x, y, f, P, Q, R, wall_code=0):
+    if wall_code not in (0, 1, 2, 3):
+        raise ValueError(f"wall code must be 0 to 3, got {wall_code}")
     x = np.asarray(x, dtype=np.int64)
     y = np.asarray(y, dtype=np.int64)
     f = np.asarray(f, dtype=np.int64)
@@ -143,10 +153,11 @@ def step_spins(x, y, f, P, Q, R):
     w = (R * y1) >> 15
     x1 = x + w
 
-    # inelastic wall
+    # wall: code 0 zeroes the momentum, code k reflects it as -(y1 >>> k)
     outside = (x1 > ONE) | (x1 < -ONE)
     x2 = np.clip(x1, -ONE, ONE)
-    y2 = np.where(outside, 0, y1)
+    rebound = -(y1 >> wall_code) if wall_code else 0
+    y2 = np.where(outside, rebound, y1)
     return x2, y2, x2 >> 8
 
 
@@ -277,7 +288,10 @@ def pack_positions(positions):
 # engine
 
 class Engine:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in (BASE, ECO):
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.couplings = np.zeros((SPINS, SPINS), dtype=np.int64)
         self.banks = np.zeros((BANKS, SPINS), dtype=np.int64)
         self.work_x = np.zeros(SPINS, dtype=np.int64)
@@ -308,6 +322,7 @@ class Engine:
         kind = INITIAL
         step_passes = 0
         trace = []
+        wall_code = cfg.wall_code if self.revision == ECO else 0
 
         while True:
             # with passes = 0 the initial pass is already the final pass
@@ -332,7 +347,7 @@ class Engine:
                 x = centre_position(broadcast)
                 y = np.zeros(SPINS, dtype=np.int64) if kind == INITIAL else self.slots[self.checkpoint_slot].copy()
 
-            x2, y2, p2 = step_spins(x, y, f, P, Q, R)
+            x2, y2, p2 = step_spins(x, y, f, P, Q, R, wall_code=wall_code)
 
             # energy terms
             read_signs = np.where(x >= 0, 1, -1)
@@ -449,8 +464,8 @@ def pos_words(positions):
     return [pack_positions(positions[4 * m:4 * m + 4]) for m in range(SPINS // 4)]
 
 
-def run(J, cfg=None, engine=None):
-    engine = engine or Engine()
+def run(J, cfg=None, engine=None, revision=BASE):
+    engine = engine or Engine(revision)
     engine.load(J)
     return engine.run(cfg or Config())
 

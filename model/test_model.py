@@ -2,6 +2,7 @@ import numpy as np
 import pytest
 
 from model.sbe import (
+    ECO,
     INITIAL,
     NORMAL,
     RESTORE,
@@ -52,6 +53,70 @@ def test_wall_saturates_without_wrap(sign):
     # momentum alone saturates when the position stays inside
     x2, y2, _ = step_spins(0, sign * 32000, sign * 32768, 0, 32767, 0)
     assert (int(x2), int(y2)) == (0, 32767 if sign > 0 else -32768)
+
+
+@pytest.mark.parametrize("code", [1, 2, 3])
+@pytest.mark.parametrize("y", [32767, 5, 2, 0, -1, -5, -32768])
+def test_partial_wall_reflects_momentum(code, y):
+    # P = Q = 0 keeps y1 = y, and R = 32767 carries any nonzero y across the wall it points at
+    start = 16384 if y >= 0 else -16384
+    x2, y2, _ = step_spins(start, y, 0, 0, 0, 32767, wall_code=code)
+    if y == 0:
+        assert (int(x2), int(y2)) == (start, 0)
+    else:
+        assert int(x2) == start
+        assert int(y2) == -(y >> code)
+
+
+def test_partial_wall_extremes():
+    expected = {1: (-16383, 16384), 2: (-8191, 8192), 3: (-4095, 4096)}
+    for code, (high, low) in expected.items():
+        _, y2, _ = step_spins(16384, 32767, 0, 0, 0, 32767, wall_code=code)
+        assert int(y2) == high
+        _, y2, _ = step_spins(-16384, -32768, 0, 0, 0, 32767, wall_code=code)
+        assert int(y2) == low
+        # the momentum saturates before the wall takes it
+        _, y2, _ = step_spins(-16384, -32768, -32768, 0, 32767, 32767, wall_code=code)
+        assert int(y2) == low
+
+    # the shift rounds toward minus infinity
+    _, y2, _ = step_spins(-16384, -5, 0, 0, 0, 32767, wall_code=1)
+    assert int(y2) == 3
+
+
+def test_partial_wall_keeps_momentum_inside():
+    rng = np.random.default_rng(5)
+    x = rng.integers(-16384, 16385, 4096)
+    y = rng.integers(-32768, 32768, 4096)
+    f = rng.integers(-32768, 32769, 4096)
+    base = step_spins(x, y, f, 1234, 2345, 3456)
+    assert np.array_equal(np.concatenate(base), np.concatenate(step_spins(x, y, f, 1234, 2345, 3456, wall_code=0)))
+
+    inside = np.abs(base[0]) < 16384
+    for code in (1, 2, 3):
+        x2, y2, p2 = step_spins(x, y, f, 1234, 2345, 3456, wall_code=code)
+        assert np.array_equal(x2, base[0]) and np.array_equal(p2, base[2])
+        assert np.array_equal(y2[inside], base[1][inside])
+
+
+def test_wall_code_field():
+    assert [Config(config=value).wall_code for value in (0x0001, 0x4000, 0x8001, 0xFFFF)] == [0, 1, 2, 3]
+    with pytest.raises(ValueError):
+        step_spins(0, 0, 0, 0, 0, 0, wall_code=4)
+
+
+def test_revisions_on_the_wall_code(problem):
+    cfg = dict(c0=0xFFFF, dt_init=0x8000, dt_max=0xFFFF, pshift=6, passes=6, seed=3)
+
+    base = run(problem, Config(**cfg))
+    # the base revision ignores bits 15:14, and code 0 keeps the base wall in the eco revision
+    assert register_words(run(problem, Config(config=0xC000, **cfg))) == register_words(base)
+    assert register_words(run(problem, Config(**cfg), revision=ECO)) == register_words(base)
+
+    reflected = [run(problem, Config(config=code << 14, **cfg), revision=ECO) for code in (1, 2, 3)]
+    for result in reflected:
+        assert register_words(result) != register_words(base)
+    assert len({tuple(register_words(result).items()) for result in reflected}) == 3
 
 
 def test_centre_rule():
