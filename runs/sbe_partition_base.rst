@@ -39,3 +39,66 @@ thin against the 4 to 6 ps that flat timing is reported to lose.
 
 Not run: the sign-off command on the routed partition, and its abstract
 views. Figures rest on the typical-only SRAM views.
+
+Partition, second route and first sign-off run
+==============================================
+
+The flow ran from synthesis to the views in one pass on 8 threads
+(``make sbe_partition-final sbe_partition-gds sbe_partition-views``, about
+50 minutes). Against the first route it had the stacked SRAMs 96 nm apart,
+a midway M5 strap pair, tree clusters of at most 20 um and repair margins of
+20 ps for setup and hold.
+
+========================= ========== ========== ========== =============
+stage                     WNS at SS  TNS at SS  hold at FF DRC
+========================= ========== ========== ========== =============
+clock tree (4_cts)        +23.4 ps   0          +19.4 ps
+global route (5_1_grt)    +20.6 ps   0          +16.4 ps   0 overflow
+final (6_final)           +11.5 ps   0          +11.9 ps   0
+========================= ========== ========== ========== =============
+
+The hold margin of 20 ps took the cell count from 32,807 to 39,733 after
+the tree, and the partition ends at 39,914 instances and 62.4 % utilization.
+Detailed routing ended without a marker after the sixth iteration. The
+state write-data registers keep 387 ps of setup slack, above the 200 ps
+reserve for the late change.
+
+``signoff run signoff/sbe_partition.toml`` passed every check but one.
+Slack passed in both modes at both corners, with setup +11.5 ps and hold
++10.8 ps, and so did LVS, DRC, IR drop, equivalence, the bench on netlists,
+coverage and mutants::
+
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 82.848 ps (at most 60), g_slice[2].u_mac/coupling_hold[19]$_DFF_P_/CLK; 8 of 5129 pins over
+
+The eight registers hang on one leaf of the column clock of MAC slice 2,
+``clknet_4_14__leaf_g_slice[2].u_mac/column_clk``. Its ``BUFx12f`` stands at
+x = 50 um, beside the slice's clock gate in the west channel, and the
+registers stand at x = 92 um in the east channel, so the leaf is 42 um of
+wire. The tree builder leaves the last buffers of a gated subtree at the
+branch points of its H-tree, where the gate is. Six more leaves of the same
+slice lie between 20 and 45 um from their registers and were near the limit.
+
+The fix first ran as a step on the routed database, ahead of the filler
+cells: move each such buffer, legalize, and route the nets of every moved
+cell again. Its detailed route stopped after about 25 minutes::
+
+    [ERROR DRT-1231] Pin u_update/delay_x\[31\]$_DFF_P_/SI does not have access point
+
+on a register that had not moved, whose pin access a moved neighbour had
+blocked. The cause lies in the tree, so the fix went there instead
+(``flow/common/clock_leaf.tcl``, sourced by the post-tree hook ahead of the
+timing repair and the legalization). A leaf buffer whose registers lie
+within 20 um of each other, but farther than 20 um from the buffer, moves to
+the middle of its registers together with the tree's dummy loads. The wire
+then runs on the buffer's input net, which drives two buffer inputs rather
+than ten clock pins. Seven leaves moved, all of them in MAC slice 2 and the
+update unit, and the flow ran again from the tree.
+
+========================= ========== ========== ========== =============
+stage                     WNS at SS  TNS at SS  hold at FF DRC
+========================= ========== ========== ========== =============
+clock tree (4_cts)        +23.4 ps   0          +18.7 ps
+global route (5_1_grt)    +22.6 ps   0          +20.0 ps   0 overflow
+final (6_final)           +17.5 ps   0          +13.0 ps   0
+========================= ========== ========== ========== =============

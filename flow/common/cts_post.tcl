@@ -104,6 +104,8 @@ foreach entry $::macro_clock_pins {
 
 global_connect
 
+source $::env(PROJECT_ROOT)/flow/common/clock_leaf.tcl
+
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
