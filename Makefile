@@ -15,6 +15,18 @@ ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: FORCE
 FORCE:
 
+# $(1) stamp, $(2) the files that it covers
+# A stamp that does not exist yet is dated 1970, so that results built
+# before it stay current. A dry run stamps the inputs that it has not built
+# as missing.
+write_stamp = mkdir -p $(dir $(1)) && \
+  for file in $(patsubst $(CURDIR)/%,%,$(2)); do \
+    if [ -e $$file ]; then sha256sum $$file; else echo "missing  $$file"; fi; \
+  done > $(1).new && \
+  if [ ! -e $(1) ]; then touch -d @0 $(1).new && mv $(1).new $(1); \
+  elif cmp -s $(1).new $(1); then rm $(1).new; \
+  else mv $(1).new $(1); fi
+
 .PHONY: help
 help:
 	@echo "targets, for each LEVEL in: $(LEVELS)"
@@ -24,7 +36,11 @@ help:
 	@echo "  LEVEL-check-floorplan    floorplan and scan checks after global placement"
 	@echo "  LEVEL-ci, ci             what CI runs for one level, for every level"
 	@echo "  LEVEL-clean              removes build/LEVEL/$(FLOW_VARIANT)"
-	@echo "variables: FLOW_VARIANT=$(FLOW_VARIANT)"
+	@echo "  eco-rtl                  RTL and testbench of the eco revision, in $(ECO_SRC)"
+	@echo "  flat-timing              flat timing of the top with its partitions, each mode and corner"
+	@echo "  clock-ports              clock arrival at the port registers of both levels, each corner"
+	@echo "  signoff                  every level rebuilt to GDS, sign-off and the own checks"
+	@echo "variables: FLOW_VARIANT=$(FLOW_VARIANT) FLAT_VARIANT=$(FLAT_VARIANT) CLOCK_VARIANT=$(CLOCK_VARIANT)"
 
 # $(1) level, the name of its folder under flow/ and of its top module
 define level_rules
@@ -32,6 +48,7 @@ define level_rules
 $(1)_WORK := $(CURDIR)/build/$(1)/$(FLOW_VARIANT)
 $(1)_RESULTS := $$($(1)_WORK)/results
 $(1)_VIEWS := $$($(1)_WORK)/views
+$(1)_STAMPS := $$($(1)_WORK)/stamps
 $(1)_ORFS := $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -59,66 +76,78 @@ $(1)-views: $$($(1)_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_
 
 # Each step restarts from its own inputs and the result of the step before,
 # so an edit reruns the flow from the first step that reads the edited file.
-# The list of RTL files is kept in a file that changes only with the list,
-# so that edits to other parts of the design file rerun nothing.
-$$($(1)_WORK)/rtl_files.txt: FORCE
-	@mkdir -p $$(@D)
-	@echo '$$($(1)_RTL)' | tr ' ' '\n' > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+# A step's own files reach it through a stamp that holds their sha256 sums
+# and is rewritten only when a sum or the list of files changes. A new
+# checkout, whose files all have new dates, then reruns nothing. The stamps
+# are written under make -n too (the + prefix), so that a dry run lists only
+# the steps that would run.
+$(1)_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final gds views
+$$(foreach step,$$($(1)_STEPS),$$($(1)_STAMPS)/$$(step).sha): FORCE
+	+@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^))
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RTL) $$($(1)_WORK)/rtl_files.txt $$($(1)_SDC) flow/$(1)/config.mk flow/common/asap7.mk
+$$($(1)_STAMPS)/1_synth.sha: $$($(1)_RTL) $$($(1)_SDC) flow/$(1)/config.mk flow/common/asap7.mk
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/1_synth.sha
 	@mkdir -p $$($(1)_WORK)
 	$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_synth.v
 
-$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/floorplan.mk flow/common/floorplan_pre.tcl flow/common/scan_swap.tcl
+$$($(1)_STAMPS)/2_1_floorplan.sha: flow/$(1)/floorplan.mk flow/common/floorplan_pre.tcl flow/common/scan_swap.tcl
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_STAMPS)/2_1_floorplan.sha
 	$$($(1)_ORFS) do-2_1_floorplan
 
-$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb flow/$(1)/macro_place.tcl flow/$(1)/floorplan.tcl
+$$($(1)_STAMPS)/2_2_floorplan_macro.sha: flow/$(1)/macro_place.tcl flow/$(1)/floorplan.tcl
+$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_STAMPS)/2_2_floorplan_macro.sha
 	$$($(1)_ORFS) do-2_2_floorplan_macro
 
-$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb $$($(1)_STAMPS)/2_3_floorplan_tapcell.sha
 	$$($(1)_ORFS) do-2_3_floorplan_tapcell
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl flow/common/pdn.tcl
+$$($(1)_STAMPS)/2_floorplan.sha: flow/$(1)/pdn.tcl flow/common/pdn.tcl
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $$($(1)_STAMPS)/2_floorplan.sha
 	$$($(1)_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/place.mk flow/common/scan_stitch.tcl
+$$($(1)_STAMPS)/3_1_place_gp_skip_io.sha: flow/$(1)/place.mk flow/common/scan_stitch.tcl
+$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_STAMPS)/3_1_place_gp_skip_io.sha
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io
 
-$$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb flow/$(1)/pins.tcl flow/common/pin_place.tcl
+$$($(1)_STAMPS)/3_2_place_iop.sha: flow/$(1)/pins.tcl flow/common/pin_place.tcl
+$$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb $$($(1)_STAMPS)/3_2_place_iop.sha
 	$$($(1)_ORFS) do-3_2_place_iop
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb $$($(1)_STAMPS)/3_3_place_gp.sha
 	$$($(1)_ORFS) do-3_3_place_gp
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb flow/common/place_repair.tcl flow/common/report.tcl
+$$($(1)_STAMPS)/3_place.sha: flow/common/place_repair.tcl flow/common/report.tcl
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_STAMPS)/3_place.sha
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/$(1)/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
+$$($(1)_STAMPS)/4_cts.sha: flow/$(1)/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_leaf.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/4_cts.sha
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/5_1_grt.sha
 	$$($(1)_ORFS) do-5_1_grt
 
 # detailed route, antenna repair and filler cells
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/5_route.sha
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # 6_final.odb, with its .v, .def, .sdc and .spef
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/6_final.sha
 	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_STAMPS)/gds.sha
 	$$($(1)_ORFS) do-gds
 
 # Each view is written in an openroad session of its own, and each model
 # with its corner alone loaded.
-$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/common/views.tcl
+$$($(1)_STAMPS)/views.sha: flow/common/views.tcl
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/6_final.odb $$($(1)_STAMPS)/views.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEWS_DIR=$$($(1)_VIEWS)
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.odb flow/common/views.tcl
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.odb $$($(1)_STAMPS)/views.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$$* VIEW=$$* CORNERS=$$* VIEWS_DIR=$$($(1)_VIEWS)
 
@@ -142,9 +171,9 @@ LEVELS := sbe_partition
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # files of the partition's own that the common rules do not name
-$(sbe_partition_RESULTS)/2_2_floorplan_macro.odb: flow/sbe_partition/macro_plan.tcl
-$(sbe_partition_RESULTS)/5_1_grt.odb: flow/sbe_partition/route.mk flow/sbe_partition/grt_post.tcl
-$(sbe_partition_RESULTS)/6_final.odb: flow/sbe_partition/final_report.tcl
+$(sbe_partition_STAMPS)/2_2_floorplan_macro.sha: flow/sbe_partition/macro_plan.tcl
+$(sbe_partition_STAMPS)/5_1_grt.sha: flow/sbe_partition/route.mk flow/sbe_partition/grt_post.tcl
+$(sbe_partition_STAMPS)/6_final.sha: flow/sbe_partition/final_report.tcl
 
 # what CI runs on every landing
 include ci.mk
@@ -161,13 +190,13 @@ LEVELS += sbe_engine
 $(eval $(call level_rules,sbe_engine))
 
 # files of the top's own that the common rules do not name
-$(sbe_engine_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/sbe_partition.lef \
+$(sbe_engine_STAMPS)/1_synth.sha: $(PARTITION_VIEWS)/sbe_partition.lef \
   $(PARTITION_VIEWS)/sbe_partition_slow.lib $(PARTITION_VIEWS)/sbe_partition_fast.lib
-$(sbe_engine_RESULTS)/3_1_place_gp_skip_io.odb: flow/sbe_engine/scan_stitch.tcl
-$(sbe_engine_RESULTS)/3_place.odb: flow/sbe_engine/report.tcl
-$(sbe_engine_RESULTS)/4_cts.odb: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl
-$(sbe_engine_RESULTS)/5_1_grt.odb: flow/sbe_engine/route.mk flow/sbe_engine/grt_post.tcl
-$(sbe_engine_RESULTS)/6_final.odb: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
+$(sbe_engine_STAMPS)/3_1_place_gp_skip_io.sha: flow/sbe_engine/scan_stitch.tcl
+$(sbe_engine_STAMPS)/3_place.sha: flow/sbe_engine/report.tcl
+$(sbe_engine_STAMPS)/4_cts.sha: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl
+$(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_post.tcl
+$(sbe_engine_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
 
 # supply bumps for sign-off, from the top's floorplan
 .PHONY: sbe_engine-bumps
@@ -184,3 +213,220 @@ sbe_engine-check-targets: scripts/check_targets.tcl
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
 	CHECK_DB=$(sbe_engine_RESULTS)/$(CHECK_STAGE).odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
+
+# ---- own checks of the routed levels ----
+
+# threads of each own check's session
+SCRIPT_THREADS ?= 3
+
+# Flat timing: the top's and the partition's final netlists and parasitics,
+# one sta session for each mode and corner. Every session runs, and the rule
+# fails after the summary if any of them failed. FLAT_LEVEL=sbe_partition
+# times the partition alone.
+FLAT_VARIANT ?= base
+FLAT_LEVEL ?= sbe_engine
+FLAT_TOP_NETLIST ?= build/sbe_engine/$(FLAT_VARIANT)/results/6_final.v
+FLAT_TOP_SPEF ?= build/sbe_engine/$(FLAT_VARIANT)/results/6_final.spef
+FLAT_PARTITION_NETLIST ?= build/sbe_partition/$(PARTITION_VARIANT)/results/6_final.v
+FLAT_PARTITION_SPEF ?= build/sbe_partition/$(PARTITION_VARIANT)/results/6_final.spef
+FLAT_OUT := build/scripts/flat_timing$(if $(filter sbe_partition,$(FLAT_LEVEL)),/sbe_partition)
+
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; : > $(FLAT_OUT)/summary.txt; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  report=$(FLAT_OUT)/$$run.rpt; \
+	  FLAT_LEVEL=$(FLAT_LEVEL) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	    timeout 3600 sta -no_splash -threads $(SCRIPT_THREADS) -exit $< > $$report 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep '^flat_timing: ' $$report | tail -1); \
+	  echo "$$run, exit $$status: $${verdict:-no verdict, the session crashed or timed out}" | tee -a $(FLAT_OUT)/summary.txt; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Clock arrival at the port registers of both levels, one openroad session
+# for each level and corner, run and summarized like flat timing.
+CLOCK_VARIANT ?= base
+CLOCK_OUT := build/scripts/clock_ports
+
+.PHONY: clock-ports
+clock-ports: scripts/clock_ports.tcl
+	@mkdir -p $(CLOCK_OUT)
+	@failed=0; : > $(CLOCK_OUT)/summary.txt; \
+	for level in sbe_partition sbe_engine; do for corner in slow typical fast; do \
+	  results=build/$$level/$(CLOCK_VARIANT)/results; \
+	  report=$(CLOCK_OUT)/$${level}_$$corner.rpt; \
+	  CLOCK_DB=$$results/6_final.odb CLOCK_SPEF=$$results/6_final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_VIEWS=$$([ $$level = sbe_engine ] && echo $(PARTITION_VIEWS)) \
+	    timeout 1800 openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -exit $< > $$report 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep '^clock_ports: ' $$report | tail -1); \
+	  echo "$${level}_$$corner, exit $$status: $${verdict:-no verdict, the session crashed or timed out}" | tee -a $(CLOCK_OUT)/summary.txt; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; done; \
+	exit $$failed
+
+# ---- sign-off ----
+
+# Every level is rebuilt to GDS and views in its base variant, then the
+# sign-off runs and the own checks follow. Each step runs even when one
+# before it failed, and the rule fails after the summary if any did.
+SIGNOFF_STEPS := partition-build engine-build partition-signoff engine-signoff \
+  check-targets scan-partition scan-engine xprop flat-timing clock-ports
+SIGNOFF_LOGS := build/signoff/steps
+SIGNOFF_VARIANTS := FLOW_VARIANT=base PARTITION_VARIANT=base
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory signoff-$$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log || failed="$$failed $$step"; \
+	done; \
+	echo "sign-off: $(words $(SIGNOFF_STEPS)) steps, failed:$${failed:- none} (logs in $(SIGNOFF_LOGS))"; \
+	[ -z "$$failed" ]
+
+signoff-partition-build:
+	$(MAKE) --no-print-directory $(SIGNOFF_VARIANTS) sbe_partition-final sbe_partition-gds sbe_partition-views
+
+signoff-engine-build:
+	$(MAKE) --no-print-directory $(SIGNOFF_VARIANTS) sbe_engine-final sbe_engine-gds
+
+signoff-partition-signoff:
+	signoff run signoff/sbe_partition.toml
+
+signoff-engine-signoff:
+	signoff run signoff/sbe_engine.toml
+
+signoff-check-targets:
+	$(MAKE) --no-print-directory $(SIGNOFF_VARIANTS) sbe_engine-check-targets CHECK_STAGE=6_final
+
+# Chains 0 to 7 of the top run through the four partitions, whose final
+# netlist is their model. The stitch reports give the lengths of the
+# partition's chains and of the top's own chains 8 to 15.
+signoff-scan-partition:
+	python3 scripts/scan_shift.py build/sbe_partition/base/results/6_final.v --chains core_clk:8 \
+	  --expect build/sbe_partition/base/reports/scan_chains.rpt --work $(SIGNOFF_LOGS)/scan_partition
+
+signoff-scan-engine:
+	python3 scripts/scan_shift.py build/sbe_engine/base/results/6_final.v --chains 'core_clk:14 fab_clk:2' \
+	  --model build/sbe_partition/base/results/6_final.v \
+	  --expect build/sbe_engine/base/reports/scan_chains.rpt --work $(SIGNOFF_LOGS)/scan_engine
+
+signoff-xprop:
+	python3 scripts/xprop_check.py
+
+signoff-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=base PARTITION_VARIANT=base
+
+signoff-clock-ports:
+	$(MAKE) --no-print-directory clock-ports CLOCK_VARIANT=base PARTITION_VARIANT=base
+
+# ---- late change ----
+
+# The eco revision's RTL and testbench are copies of the frozen ones with the
+# patches of eco/ applied. A hunk that does not apply exactly stops the build.
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_SRC)/patches.txt
+
+$(ECO_SRC)/patches.txt: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$file || exit 1; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# The eco revision of the partition is an edit of the routed base database.
+# Its netlist for sign-off's equivalence is the patched RTL synthesized with
+# the partition's own settings, and the edit copies the changed registers'
+# input cones from that netlist.
+ECO_CORES := 6
+ECO_WORK := $(CURDIR)/build/sbe_partition/eco
+ECO_RESULTS := $(ECO_WORK)/results
+ECO_BASE := $(CURDIR)/build/sbe_partition/base/results
+ECO_START := $(ECO_WORK)/start
+ECO_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/sbe_partition.json))
+
+# the changed registers: state_write_data[47:32] and the wall code
+ECO_REGISTERS := u_update/state_write_data?3[23456789]?* u_update/state_write_data?4[01234567]?* \
+  u_update/wall_code_q?[01]?*
+
+ECO_ORFS := $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sbe_partition/config.mk \
+  FLOW_VARIANT=eco \
+  WORK_HOME=$(ECO_WORK) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  LOG_DIR=$(ECO_WORK)/logs \
+  REPORTS_DIR=$(ECO_WORK)/reports \
+  OBJECTS_DIR=$(ECO_WORK)/objects \
+  NUM_CORES=$(ECO_CORES) \
+  DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  VERILOG_FILES='$(ECO_RTL)' \
+  ECO_START=$(ECO_START) \
+  ECO_REGISTERS='$(ECO_REGISTERS)' \
+  ECO_REGISTER_COUNT=18 \
+  ECO_CLOCK_PORT=core_clk \
+  ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=10 \
+  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+  ECO_HOLD_BUFFER_TARGET=30 \
+  ECO_ROUTE_HALO=3.0
+
+.PHONY: sbe_partition-eco sbe_partition-eco-synth
+sbe_partition-eco: $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/views/sbe_partition.lef \
+  $(foreach corner,slow typical fast,$(ECO_WORK)/views/sbe_partition_$(corner).lib)
+sbe_partition-eco-synth: $(ECO_RESULTS)/1_synth.v
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/patches.txt $(sbe_partition_SDC) flow/sbe_partition/config.mk flow/common/asap7.mk
+	@mkdir -p $(ECO_WORK)
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+$(ECO_WORK)/objects/eco_cone.blif: $(ECO_RESULTS)/1_synth.v flow/sbe_partition/eco_cone.tcl
+	$(ECO_ORFS) run-yosys RUN_YOSYS_ARGS='-c $(CURDIR)/flow/sbe_partition/eco_cone.tcl' 2>&1 | tee $(ECO_WORK)/logs/eco_cone.log
+
+# The edit starts from a copy of the routed base revision, so that a later
+# run of the base variant cannot change it under the eco revision and
+# sign-off's frozen check. The base results are summed on every run, never
+# made from here, and copied again when a sum changes. The copy must match
+# those sums.
+ECO_START_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 1_synth.v
+
+$(ECO_START)/base.sha256: FORCE
+	+@mkdir -p $(ECO_START)
+	+@cd $(ECO_BASE) && sha256sum $(ECO_START_FILES) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_START)/6_final.odb: $(ECO_START)/base.sha256
+	cp $(addprefix $(ECO_BASE)/,$(ECO_START_FILES)) $(ECO_START)/
+	cd $(ECO_START) && sha256sum --check --strict base.sha256
+
+# The edit is written as the fill stage, and the flow's final report then
+# writes the netlist, parasitics and reports as for the base revision.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/eco_cone.blif \
+  flow/sbe_partition/eco.tcl flow/sbe_partition/eco_procs.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/sbe_partition/final_report.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+$(ECO_WORK)/views/sbe_partition.lef: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEWS_DIR=$(ECO_WORK)/views
+
+$(ECO_WORK)/views/sbe_partition_%.lib: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* VIEW=$* CORNERS=$* VIEWS_DIR=$(ECO_WORK)/views

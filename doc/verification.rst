@@ -488,8 +488,9 @@ reset keeps them, and the bench writes the pump again after each one.
 Own checks
 ----------
 
-Two scripts of the project check what the testbench cannot see, and both
-fail with a message when a tool, file or result is missing.
+Scripts of the project check what neither the testbench nor the sign-off
+command sees, and each fails with a message when a tool, file or result is
+missing.
 
 ``scripts/xprop_check.py`` runs the engine RTL in Icarus Verilog with
 four-state values, starting from all X, and requires that no control output
@@ -510,6 +511,68 @@ chains of 655 and 654 flops. With the scan input of one flop in chain 3 tied
 low, the check fails on that chain (556 flops measured against 655, the
 pattern lost from step 1220) and finds 5,138 of the 5,237 scan flops in
 chains.
+
+``scripts/flat_timing.tcl`` times the top flat in OpenSTA. The partition's
+final netlist is linked into all four instances, and its parasitics are read
+once for each of them (``read_spef -path``) beside the top's. Only the top's
+constraints are read, so the partitions' port budgets do not apply and every
+path across a partition's edge is timed from register to register. ``make
+flat-timing`` runs a session for each mode at the slow and at the fast
+corner and writes the reports and a summary to ``build/scripts/flat_timing``.
+Each report gives setup and hold slack, the worst paths of each clock, the
+worst path across the inputs and across the outputs of each partition, and
+the unconstrained endpoints. ``FLAT_LEVEL=sbe_partition`` times the
+partition alone in the same way.
+
+Two steps keep the flat reading equal to the top's own run. The mean clock
+arrival that the top's budgets count from is taken over the top's own
+registers, because flat the partitions' registers and the SRAMs would join
+it, while the top's own run reads them as macros. A clock gate pin that the
+case analysis holds at 1 is cut from its net, because OpenSTA then passes no
+rising edge through the gate and its registers would go untimed. In shift
+mode this applies to the ``SE`` pin of every gate.
+
+A session fails on a missing file, a cell without a model, a driver with
+loads but without parasitics, an unreadable report and on negative setup or
+hold slack. Every session runs, and the rule fails after its summary if any
+of them failed. The figures rest on the typical-only SRAM views and are
+estimates. The routed top passes all four sessions, with setup +23.1 ps at
+SS and hold +1.3 ps at FF, and +4.2 ps of hold on the worst path across a
+partition's edge. An earlier top failed hold at FF by 18.9 ps at 338
+endpoints, which the session reported with exit 1. With a SPEF of another
+design in place of the partition's, the check stops with 40,367 drivers
+without parasitics. It also stops on a SPEF with escaped underscores, which
+OpenSTA cannot read.
+
+``scripts/clock_ports.tcl`` measures the clock arrival at the registers that
+capture an input or drive an output of a level. The port budgets count from
+the mean arrival and assume every such register clocked there (Floorplan,
+Port budgets). The script reads the level's final database and parasitics at
+one corner with the functional constraints (the flow's one set of
+parasitics serves every corner), takes each register's arrival as
+the budgets do (midway between early and late), and reports for each clock
+the least, greatest and mean arrival and the skew, of all registers and of
+the port registers. At the top it also gives each partition's registers,
+taken to arrive at the arrival at its clock pin plus the middle of the
+view's shortest and longest clock path. ``make clock-ports`` runs both levels
+at the slow, typical and fast corners and writes to
+``build/scripts/clock_ports``.
+
+The script measures and does not judge. Each register's offset from the
+mean is already in the slack of its port path, and the sign-off command's
+clocks check holds the port registers near the mean arrival. It fails on a
+missing input, on parasitics that do not annotate, on a level without port
+registers and on a port register without clock arrival. On the routed
+partition of 05:03 the port registers spread over 42.7 ps at SS, 31.7 ps at
+the typical corner and 24.8 ps at FF. The routed top's ``core_clk`` pin
+registers spread over 35.2 ps at SS, and the partitions' registers lie
+within 17.7 ps of the top's mean there. With a SPEF of another design the
+script stops with 40,367 drivers without parasitics.
+
+``make signoff`` rebuilds both levels in their base variants to GDS and the
+partition's views, and then runs the sign-off command on each level and the
+own checks on the final results. Every step runs even when one before it
+has failed, and the rule fails at the end with the list of failed steps.
 
 Late change
 -----------

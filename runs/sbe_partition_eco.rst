@@ -56,9 +56,53 @@ removed. A second stop of the router widens that to 6 um and routes again.
 Results
 -------
 
-RESULTS_TABLE
+The final report and a sign-off run with ``--only
+frozen,equiv,routing,slack,goals`` (``build/signoff/eco_partial``) give:
+
+========================= ================== ==================
+figure                    base (part-route2) eco
+========================= ================== ==================
+setup at SS (sign-off)    +11.5 ps           -158.1 ps
+setup TNS at SS           0                  -1.198 ns
+hold at FF (sign-off)     +10.8 ps           +1.6 ps
+router violations         0                  0
+instances, no taps/fill   39,914             40,052
+standard cell area        5,583.1 um2        5,597.2 um2
+cells added / moved                          188 / 0
+cells removed / resized                      50 / 0
+nets rerouted                                1,309
+========================= ================== ==================
+
+Frozen (ports, clock tree, pins, pin order, outline, with the two new
+registers excepted), equivalence against the resynthesized netlist,
+routing and the goal on added and moved cells (188 of 300) pass. The scan
+chains are those of the start with the two registers in chain 7, which
+grows from 641 to 643 (``reports/scan_chains.rpt``).
+
+Slack fails. Twelve of the sixteen state write data registers miss setup,
+the worst by 158 ps::
+
+    fail setup/func/SS: -0.15814 ns (at least 0), u_update/write_lane_b$_SDFF_PP0_/QN
+      to u_update/state_write_data[47]$_SDFF_PP0_/D; 12 of 11009 endpoints miss
+
+With abc's buffers left out, ``write_lane_b`` drives 26 loads straight from
+its ``SDFHx1`` (171 ps) and the inverter after it drives 31 (234 ps, 321 ps
+slew). The repair did not see this, because ``read_spef`` drops the
+placement estimates of the touched nets, which then timed without wire
+load (+24.8 ps). The touched nets need their estimates in the same SPEF as
+the start's nets, in the start's units, or a second repair round on the
+eco revision's own extracted parasitics. Hold at the wall code registers
+is +1.6 ps at FF against the +19.5 ps that the repair estimated, so those
+inputs want a second buffer too.
 
 Not run or not checked
 ----------------------
 
-NOT_RUN
+* The fix of the setup miss above. The script as run leaves the touched
+  nets without parasitics during repair.
+* Every other sign-off check, among them clocks, electrical, drc, lvs,
+  gatesim and the bench on the final netlist.
+* The base variant was rebuilt during this run. The eco revision rests on
+  the copy of part-route2 and has to be made again on the new base.
+* The top level with the eco revision's views, and flat timing.
+* Timing rests on the typical-only SRAM views, so it is an estimate.

@@ -42,6 +42,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains 8 to 15 are stitched after global placement; functional mode holds scan_en and scan_mode at 0"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone and answers BUSY like IDLE, with OKAY and no wait state, so HTRANS[0] has no load"
+
 [[coverage.exclude]]
 module = "ahb_slave"
 text = ["to_config & f_busy", "PHASE_HOLD: begin", "if (!f_busy) begin"]

@@ -10,8 +10,19 @@ synth = "build/sbe_partition/$variant/results/1_synth.v"
 odb = "build/sbe_partition/$variant/results/6_final.odb"
 gds = "build/sbe_partition/$variant/results/6_final.gds"
 
-# the [frozen] table comes with the eco script, because its start (the base
-# revision's build/sbe_partition/base/results/6_final.odb) is not built yet
+# The eco revision is an edit of the routed base revision, whose copy in
+# eco/start is the start of the edit. Placement is not kept, because the
+# edit may add or move up to 300 instances.
+[frozen]
+start = "build/sbe_partition/eco/start/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_update/wall_code_q*"]
+reason = "the two wall code registers of the eco revision are new sinks of a leaf of the free-running clock tree"
+
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 300
 
 [[macro]]
 name = "fakeram_256x64"
