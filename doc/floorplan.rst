@@ -404,9 +404,11 @@ of the tree is built by the post-tree hook.
   ``BUFx4`` tap that stands beside the driver of a register-tree net. Of
   all nets, the one is chosen whose arrival, with the tap, its wire, the
   gate and the subtree, brings the gate's registers nearest to the mean
-  arrival of the ungated registers. A gate that stays early gets
-  ``BUFx12f`` buffers behind its tap. When a gate stays late even at the
-  root, the ungated registers get buffers instead.
+  arrival of the ungated registers. A gate that stays late is fed from the
+  root through a line of ``BUFx12f`` repeaters at most 50 um apart, the
+  first beside the root, with its tap beside the gate. A gate that stays
+  early gets ``BUFx12f`` buffers behind its tap. When a gate stays late
+  even when fed from the root, the ungated registers get buffers instead.
 * Each partition takes its clock from a ``BUFx12f`` beside its clock pin,
   just outside the halo, because the slew at the pin is not part of the
   view's insertion delay. The builder joins the four buffers to one buffer
@@ -417,13 +419,19 @@ of the tree is built by the post-tree hook.
   stands for the mean arrival that the partition's port budgets count
   from. Whichever side arrives first, the top's registers or a partition,
   gets ``BUFx12f`` buffers in front of it until both meet.
-* The SRAMs' clock pins join the nearest leaf of the register tree, so
-  that they are clocked with the registers that talk to them.
+* Each SRAM clock pin gets a leaf buffer of its own, a copy of the
+  nearest leaf buffer of the register tree on the same parent net, placed
+  at the pin. The SRAM is then clocked with the registers that talk to it,
+  and its 25 fF of pin load stays off their leaves.
+* Leaf buffers that the builder left far from their registers are moved
+  to them by the clock-leaf step of the partition, before the repair.
 
 The balance is judged at the slow corner. The port budgets are then read
 again against the built tree, and timing is repaired at both corners.
 Hold repair is allowed 40 % of the instance count in buffers, because
 every scan hop, every input port and every SRAM input needs at least one.
+It works to a margin of 20 ps, because hold at FF fell by up to 30 ps from
+global to detailed routing.
 
 Scan chains of the top
 ~~~~~~~~~~~~~~~~~~~~~~

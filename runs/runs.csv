@@ -13,3 +13,17 @@ part-grt2,sbe_partition,base,5_1_grt,0.0206,0.0,0.0164,0,,,278548 um of wire
 part-route2,sbe_partition,base,6_final,0.0115,0.0,0.0119,0,0,18398.8,39914 instances; util 62.4 %; SLVT 13.6 %; state write data +387 ps
 part-signoff1,sbe_partition,base,signoff,0.011514,0.0,0.010753,,0,18398.8,SIGNOFF FAIL on clocks only: clock slew 82.8 ps at TT on 8 of 5129 clock pins (limit 60); all other checks pass
 part-route3,sbe_partition,base,6_final,0.0175,0.0,0.0130,0,0,18398.8,seven far clock leaves moved to their registers after the tree; flow rerun from the tree
+top-dev9-place,sbe_engine,dev,3_place,0.1280,0.0,-0.0118,,,92490.9,views of the routed-partition rerun made from its placed database (ideal clocks); hold before tree (TNS -0.66 ns)
+top-dev9-cts,sbe_engine,dev,4_cts,0.0195,0.0,0.0086,,,92490.9,views made from the partition's 4_cts.odb (insertion 261.6 ps at SS); 3351 hold buffers; hold met at the tree stage
+top-dev9-grt,sbe_engine,dev,5_1_grt,0.0072,0.0,-0.0254,0,,92490.9,hold TNS -0.56 ns at 790 endpoints: taps of the east port-register gates hung on the root drove 200 um of clock wire and came 30 to 100 ps later at global route
+top-dev10-cts,sbe_engine,dev,4_cts,0.0084,0.0,0.0094,,,92490.9,root-fed gates behind BUFx12f repeaters 50 um apart; 3525 hold buffers; not routed further
+top-base1-place,sbe_engine,base,3_place,0.0913,0.0,-0.0118,,,92490.9,views of the first routed partition; hold before tree (TNS -0.77 ns)
+top-base1-cts,sbe_engine,base,4_cts,0.0495,0.0,0.0095,,,92490.9,root-fed gates behind repeaters; SRAM clock pins on leaf copies; 4208 hold buffers; top registers 496.8 ps against partitions 490 ps at SS
+top-base1-grt,sbe_engine,base,5_1_grt,0.0192,0.0,0.0117,0,,92490.9,693 more hold buffers at global route
+top-base1-route,sbe_engine,base,5_route,0.0438,0.0,-0.0189,,0,92490.9,routed clean; final report stopped on an escaped underscore in tap names (STA-1670); figures from a separate extraction of 6_1_fill.odb: first repeater of each root feed 50 um out gave the root net long branches
+top-base2-place,sbe_engine,base,3_place,0.0913,0.0,-0.0118,,,92490.9,hold margin 20 ps from here; hold before tree
+top-base2-cts,sbe_engine,base,4_cts,0.0502,0.0,0.0157,,,92490.9,first repeater of each root feed beside the root; 7371 hold buffers; top registers 515.4 ps against partitions 507.1 to 507.9 ps at SS
+top-base2-grt,sbe_engine,base,5_1_grt,0.0360,0.0,0.0197,0,,92490.9,261 more hold buffers
+top-base2-final,sbe_engine,base,6_final,0.0418,0.0,0.0013,0,0,92490.9,routed clean; 7998 hold buffers; timed on the rebuilt partition's views (insertion 255.7 ps against the 253.7 ps balanced to) and merged with its GDS; fill to GDS run as ORFS steps after the fill-cell step failed on a hook edited mid-run
+top-dev11-cts,sbe_engine,dev,4_cts,0.0062,0.0,0.0157,,,92490.9,dev flow from synthesis with the base-2 tree hook plus the common clock-leaf step (3 leaves moved); 7302 hold buffers at the 20 ps margin
+top-dev11-grt,sbe_engine,dev,5_1_grt,0.0186,0.0,0.0198,0,,92490.9,same run at global route; 299 more hold buffers; not routed

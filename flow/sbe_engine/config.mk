@@ -44,6 +44,11 @@ include $(LEVEL_DIR)/cts.mk
 include $(LEVEL_DIR)/route.mk
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
+# Hold at FF fell by up to 30 ps from global to detailed routing, where the
+# clock nets across the spine get their real wires, so hold is repaired
+# with 20 ps in hand, as in the partition.
+export HOLD_SLACK_MARGIN = 20
+
 # The common corner lists add every macro view to both corners. The
 # partition has a view for each corner, so the fast list takes its own.
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)

@@ -91,8 +91,10 @@ proc leads_to {iterm} {
   return both
 }
 
+# Names of new cells and nets keep no backslash, because an escaped
+# underscore stops the SPEF reader (STA-1670).
 proc plain_name {name} {
-  return [regsub -all {[][/\.]+} $name _]
+  return [regsub -all {[][/.\\]+} $name _]
 }
 
 proc nearest_net {candidates x y} {
@@ -137,6 +139,46 @@ proc insert_delay {block master loads count name} {
     $iterm disconnect
     $iterm connect $input
   }
+}
+
+# A tap fed from the root stands beside its gate, at the end of a line of
+# repeaters that starts beside the root. Driven across the spine by the tap
+# alone, the wire took 100 to 160 ps at FF and grew by 30 ps or more from
+# the placement estimate to global routing, which left the east port
+# registers late and their hold broken. The first repeater stands at the
+# root, because with the first one 50 um out the root net had twenty long
+# branches, and after routing each took 74 ps at FF.
+proc feed_from_root {block master root tap gate spacing} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$root getLocation] x0 y0
+  lassign [$gate getLocation] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil(double($length) / $dbu / $spacing)))}]
+  set input [[$root findITerm Y] getNet]
+  set tap_input [$tap findITerm A]
+  $tap_input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set step [expr {double($index) * $length / $count}]
+    if {$step <= abs($dx)} {
+      set x [expr {round($x0 + ($dx < 0 ? -$step : $step))}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($dy < 0 ? -1 : 1) * ($step - abs($dx)))}]
+    }
+    set repeater [odb::dbInst_create $block $master "[$tap getName]_feed_$index"]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    set input [odb::dbNet_create $block "[regsub {^clkbuf} [$tap getName] clknet]_feed_$index"]
+    $input setSigType CLOCK
+    [$repeater findITerm Y] connect $input
+  }
+  $tap_input connect $input
+  $tap setLocation $x1 $y1
+  return $count
 }
 
 # Insertion delay of the partition's slow view, the middle of its shortest
@@ -355,10 +397,12 @@ foreach port {core_clk fab_clk} {
     }
   }
 
-  # A gate still late moves its tap to the root. One late even there holds
-  # the ungated registers back, and a gate early gets buffers behind its
-  # tap, BUFx12f at about 17 ps each.
+  # A gate still late is fed from the root. One late even there holds the
+  # ungated registers back, and a gate early gets buffers behind its tap,
+  # BUFx12f at about 17 ps each.
   set root [$block findInst clkbuf_root_$port]
+  set root_fed {}
+  set repeater_spacing 50.0
   for {set round 0} {$round < 5} {incr round} {
     set target [mean [lmap iterm $ungated {rise_arrival $iterm}]]
     set offsets [lmap gate $port_gates {gate_offset $gate $target}]
@@ -366,11 +410,10 @@ foreach port {core_clk fab_clk} {
     set late 0.0
     foreach gate $port_gates offset $offsets {
       set tap [$block findInst clkbuf_tap_[plain_name [$gate getName]]]
-      set tap_input [$tap findITerm A]
-      if {$offset > 8.5 && [$tap_input getNet] ne $root_net} {
-        $tap_input disconnect
-        $tap_input connect $root_net
-        $tap setLocation {*}[$root getLocation]
+      if {$offset > 8.5 && $gate ni $root_fed} {
+        set repeaters [feed_from_root $block $delay_master $root $tap $gate $repeater_spacing]
+        utl::info FLW 949 [format "%s fed from the root through %d repeaters, %.1f ps late" [$gate getName] $repeaters $offset]
+        lappend root_fed $gate
         incr changed
       } elseif {$offset > 8.5} {
         set late [expr {max($late, $offset)}]
@@ -436,14 +479,30 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# SRAM clock pins onto the nearest leaf of the register tree
+# SRAM clock pins
+# An SRAM clock pin loads as much as fifty registers, and hung on a leaf it
+# made that leaf's registers 40 to 80 ps late. Each pin gets a leaf buffer
+# of its own instead, a copy of the nearest leaf buffer on the same parent
+# net. The copy stands at the pin, because the pump SRAM is 90 um from the
+# nearest leaf and its clock came 70 ps late over that wire.
 set leaves [leaf_nets $block core_clk]
+set sram_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry name mterm
   set iterm [[$block findInst $name] findITerm $mterm]
   set box [$iterm getBBox]
-  $iterm connect [nearest_net $leaves [$box xCenter] [$box yCenter]]
+  set leaf [[driver_iterm [nearest_net $leaves [$box xCenter] [$box yCenter]]] getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_[incr sram_buffers]]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
 }
+
+source $::env(PROJECT_ROOT)/flow/common/clock_leaf.tcl
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1

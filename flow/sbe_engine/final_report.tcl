@@ -4,5 +4,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+set ::clock_tree_built 1
 set ::report_stage 6_final
 source $::env(LEVEL_DIR)/report.tcl
