@@ -27,3 +27,6 @@ top-base2-grt,sbe_engine,base,5_1_grt,0.0360,0.0,0.0197,0,,92490.9,261 more hold
 top-base2-final,sbe_engine,base,6_final,0.0418,0.0,0.0013,0,0,92490.9,routed clean; 7998 hold buffers; timed on the rebuilt partition's views (insertion 255.7 ps against the 253.7 ps balanced to) and merged with its GDS; fill to GDS run as ORFS steps after the fill-cell step failed on a hook edited mid-run
 top-dev11-cts,sbe_engine,dev,4_cts,0.0062,0.0,0.0157,,,92490.9,dev flow from synthesis with the base-2 tree hook plus the common clock-leaf step (3 leaves moved); 7302 hold buffers at the 20 ps margin
 top-dev11-grt,sbe_engine,dev,5_1_grt,0.0186,0.0,0.0198,0,,92490.9,same run at global route; 299 more hold buffers; not routed
+part-signoff2,sbe_partition,base,signoff,0.017492,0.0,0.012982,,0,18398.8,on part-route3; SIGNOFF FAIL on clocks only: clock slew 133.9 ps at TT on 4 of 5129 pins (a stage-clock leaf of MAC slice 2 with registers spread over more than 20 um was not moved); all other checks pass
+top-signoff1,sbe_engine,base,signoff,0.0418,0.0,0.0013,,0,92490.9,on top-base2-final; SIGNOFF FAIL on structure (HTRANS[0] unread, since listed), electrical (data slew up to 348 ps on 28 pins against 320) and clocks (68.5 ps at TT on 2 pins); slack, LVS, IR, bench, gatesim, coverage, mutants pass
+flat-timing1,sbe_engine,base,flat,0.0231,0.0,0.0013,,,,flat top with four partition netlists and their SPEF; func and shift at SS and FF pass; +4.2 ps hold on the worst path across a partition edge

@@ -566,7 +566,7 @@ def main():
     files = []
     total_cells = 0
     simulated_cells = 0
-    for path, found in sources.items():
+    for number, (path, found) in enumerate(sources.items()):
         if args.full or not all(module["structural"] for module in found.values()):
             files.append(path)
             continue
@@ -576,7 +576,8 @@ def main():
             total_cells += sum(1 for item in module["items"] if item["type"])
             simulated_cells += kept
             text.append(f"module {name}{body}endmodule\n")
-        files.append(work / f"{path.stem}.scan.v")
+        # both levels' netlists are named 6_final.v
+        files.append(work / f"{number}_{path.stem}.scan.v")
         files[-1].write_text("\n".join(text))
 
     # simulation

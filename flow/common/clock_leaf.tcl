@@ -57,14 +57,11 @@ foreach net [$block getNets] {
     continue
   }
 
-  # registers close together, and the buffer far from them
+  # the buffer far from the middle of its registers
   set west [tcl::mathfunc::min {*}$xs]
   set east [tcl::mathfunc::max {*}$xs]
   set south [tcl::mathfunc::min {*}$ys]
   set north [tcl::mathfunc::max {*}$ys]
-  if {$east - $west + $north - $south > $leaf_reach} {
-    continue
-  }
   set centre_x [expr {($west + $east) / 2}]
   set centre_y [expr {($south + $north) / 2}]
   lassign [$buffer getLocation] x y

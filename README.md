@@ -9,61 +9,82 @@ slave and the coupling load stream. The engine runs ballistic or discrete
 simulated bifurcation on a fully connected problem with ternary couplings,
 with rollback and time-step control.
 
-![engine after placement: four partitions around the spine](runs/sbe_engine_place.png)
+![engine after routing: four partitions around the spine](runs/sbe_engine_route.png)
 
 The specification is in `doc/` (reStructuredText): the engine
 specification (`doc/plan.rst`), the interface reference
 (`doc/interface.rst`), the floorplan and budgets (`doc/floorplan.rst`), the
 verification plan (`doc/verification.rst`) and the design review
-(`doc/design_review.rst`). Runs are recorded in `runs/`.
+(`doc/design_review.rst`). Runs are recorded in `runs/`. The RTL is frozen
+(engine specification, section RTL freeze), with the partition outline
+fixed at 142.992 x 129.6 um. The late change is an eco revision made from
+the patches in `eco/`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, on the commit that
-added them to that file. Nothing here is signed off: only a whole
-`signoff run` with SIGNOFF PASS at both levels would be. Timing figures rest
-on the typical-only SRAM views and, at the top, on partition views made from
-the placed partition, so they are estimates.
+Nothing is signed off. Both levels are routed and streamed and have had a
+whole `signoff run`, and both runs end in SIGNOFF FAIL on the items listed
+in `signoff/pending`. The partition figures come from the flow run of
+commit d7a2801 (run part-route3), and its sign-off run part-signoff2. The
+top figures come from the flow run of commit a193b87 (run top-base2-final)
+and its sign-off run top-signoff1. Timing rests on the typical-only SRAM
+views and, at the top, on the partition's abstract views, so every timing
+figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.943 ns, placed WNS within 5 % | partition +45.4 ps placed, +5.4 ps after the tree; top +45.8 ps placed | part-ci-place, part-cts, top-dev8-place |
-| core clock, hold at FF | met | partition +12.0 ps after the tree; top -102.5 ps after the tree, not yet repaired | part-cts, top-dev8-cts |
-| fabric clock | 4.0 ns | constrained, timed only by the early run | |
-| rows accumulated per cycle | 8 to 16, nearest 24,000 instances | 8 | runs/rows_per_cycle.rst |
+| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +17.5 ps, top +41.8 ps, flat +23.1 ps | part-signoff2, top-signoff1, flat-timing |
+| core clock, hold at FF | met | partition +13.0 ps, top +1.3 ps, flat +1.3 ps | part-signoff2, top-signoff1, flat-timing |
+| fabric clock and scan shift (10 ns) | met in both modes | met at both levels and flat | part-signoff2, top-signoff1, flat-timing |
+| clock slew at registers, TT | 60 ps | partition 133.9 ps on 4 of 5,129 pins, top 68.5 ps on 2 of 4,730 pins | part-signoff2, top-signoff1 |
+| data slew, Liberty limit | 320 ps | top 348 ps on up to 28 pins | top-signoff1 |
+| rows accumulated per cycle | 8 to 16 | 8 | runs/rows_per_cycle.rst |
 | cycles per pass | 4096 / rows + at most 32 | 538.01 (turnaround 26) | testbench workload run |
-| partition instances | about 24,000 | 31,772 after synthesis, 31,922 placed | part-ci-place |
-| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 56.1 % at synthesis, ratio 1.103 | part-ci-place |
-| SLVT share of cells | at most 32 % at each level | partition 16.4 %, top 18.5 % | part-ci-place, top-dev-place |
-| channels between partitions | at most 10 um | 4.32 um | top-dev-place |
-| routing | partition M1 to M6, top to M7 | partition routed once: 0 overflow, 5 DRC markers at SRAM seams (fixed in the floorplan, rerun not finished), setup -7.8 ps, hold +0.3 ps | part-route1 |
-| static IR drop | 0.75 % partition, 2.25 % top | not yet run | |
-| testbench | passes against the model | 8 runs pass; mutants 27/30 and 19/20 (engine), 27/30 and 16/20 (partition); lines and branches 100 % with listed exclusions | CI |
+| partition instances | about 24,000 | 31,763 after synthesis, 39,930 routed | part-signoff2 |
+| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 56.1 % at synthesis, ratio 1.103, 62.4 % routed | check_targets on part-route3 |
+| SLVT share of cells | at most 32 % at each level | partition 13.6 %, top 13.4 % | check_targets |
+| channels between partitions | at most 10 um | 4.32 um | check_targets on top-base2-final |
+| pins | partition pins on the spine edge, host pins west | all 381 of each partition, all 383 host pins | check_targets |
+| routing | partition M1 to M6, top to M7 | 0 overflow, 0 DRC markers at both levels, LVS and DRC pass | part-signoff2, top-signoff1 |
+| static IR drop | 0.75 % partition, 2.25 % top | within both (ir passes at each level) | part-signoff2, top-signoff1 |
+| testbench | passes against the model | 8 runs pass on RTL and netlists; coverage 100 % lines and branches with listed exclusions; mutants 27/30 and 16/20 (partition) | part-signoff2 |
+| scan | 8 chains a partition, chains of one clock | every chain flushed on both final netlists | scan_shift |
+| reset, four-state | no control output unknown after reset | passes | xprop_check |
 
 ## Status
 
 Closed:
 - Engine specification, interface reference and review table (R1 to R22).
-- Bit-exact reference model (`model/`) with property tests.
-- Full-size RTL of both levels (39 SRAMs), ROWS = 8.
-- Testbench from the specification, six runs, all passing against the
-  model under `signoff run ... --only lock,design,bench`.
+- Bit-exact reference model (`model/`) with property tests, including the
+  eco revision's wall codes.
+- Full-size RTL of both levels (39 SRAMs), ROWS = 8, frozen.
+- Testbench from the specification, eight runs, passing against the model
+  on RTL and on both levels' netlists, with coverage and mutants in CI.
 - Constraints of both levels in the `func` and `shift` modes.
-- Partition and top placed at 0.943 ns within 5 % of the period, and the
-  partition's clock tree built with setup and hold met.
-- CI: `make ci` passed in a clean clone with an empty HOME in about 28
-  minutes.
+- Both levels placed, clock-tree built, routed without DRC markers and
+  streamed; partition views (LEF and one Liberty file a corner, each written
+  in its own session) used by the top.
+- Own checks: flat timing (`make flat-timing`), clock arrival at the port
+  registers (`make clock-ports`), targets (`check_targets`), scan shift on
+  both final netlists, the four-state reset check; `make signoff` runs the
+  whole chain.
 
 Open:
-- A clean routed partition (the first route left five markers, now fixed in
-  the floorplan), abstract views of the partition, routing and GDS of the top, the top's clock tree
-  (hold at FF), the top's placement on the final partition views, and
-  every sign-off check after placement. Nothing is signed off.
+- Clock slew at TT above 60 ps on a few registers of both levels, where
+  the tree left a leaf buffer far from its registers. A step after the tree
+  moves such buffers (`flow/common/clock_leaf.tcl`); its first form moved
+  too few at the partition, and a wider form is being run.
+- Data slew above the Liberty limit on up to 28 pins of the top, in the
+  load stream and the position store, which the top's repair did not see
+  before routing.
+- Hold at FF at the top and flat is met by 1.3 ps only.
+- The eco revision is routed but misses setup by 158 ps on 12 endpoints
+  (runs/sbe_partition_eco.rst), and was made from the partition before its
+  last rebuild. The top's eco revision is not started.
 - CI takes about 28 minutes, above the aim of 20, mostly in mutants.
 - A restore after a reject is exact to 128 LSB of position, not to 1 LSB,
   because the state word keeps no low byte of the checkpoint position
   (review item R16).
-- The late-change (eco) revision.
 
 ## Tools
 
