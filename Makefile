@@ -378,8 +378,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile
   ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=10 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-  ECO_HOLD_BUFFER_TARGET=30 \
-  ECO_ROUTE_HALO=3.0
+  ECO_HOLD_BUFFER_TARGET=30
 
 .PHONY: sbe_partition-eco sbe_partition-eco-synth
 sbe_partition-eco: $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/views/sbe_partition.lef \

@@ -30,3 +30,9 @@ top-dev11-grt,sbe_engine,dev,5_1_grt,0.0186,0.0,0.0198,0,,92490.9,same run at gl
 part-signoff2,sbe_partition,base,signoff,0.017492,0.0,0.012982,,0,18398.8,on part-route3; SIGNOFF FAIL on clocks only: clock slew 133.9 ps at TT on 4 of 5129 pins (a stage-clock leaf of MAC slice 2 with registers spread over more than 20 um was not moved); all other checks pass
 top-signoff1,sbe_engine,base,signoff,0.0418,0.0,0.0013,,0,92490.9,on top-base2-final; SIGNOFF FAIL on structure (HTRANS[0] unread, since listed), electrical (data slew up to 348 ps on 28 pins against 320) and clocks (68.5 ps at TT on 2 pins); slack, LVS, IR, bench, gatesim, coverage, mutants pass
 flat-timing1,sbe_engine,base,flat,0.0231,0.0,0.0013,,,,flat top with four partition netlists and their SPEF; func and shift at SS and FF pass; +4.2 ps hold on the worst path across a partition edge
+part-route4,sbe_partition,base,6_final,0.0213,0.0,0.0110,0,0,18398.8,every clock leaf farther than 20 um from the middle of its registers moved after the tree (10 leaves); 39982 instances; util 62.4 %; SLVT 13.6 %
+part-signoff3,sbe_partition,fix,signoff,0.021338,0.0,0.011497,,0,18398.8,on part-route4 as variant fix; every check passes; clocks failed only on the stale pending row and record on the missing row of the variant
+part-eco1-route,sbe_partition,eco,6_final,-0.1581,-1.1977,0.0017,,0,18398.8,wall code eco on a copy of part-route2; 188 cells added; 50 removed; 0 moved; 12 state write data registers miss setup (write_lane_b fanout unbuffered)
+part-eco1-signoff,sbe_partition,eco,signoff,-0.15814,-1.198,0.001607,,0,18398.8,--only frozen;equiv;routing;slack;goals: frozen; equiv; routing and goals pass (eco_instances 188 of 300); slack fails
+part-eco2-route,sbe_partition,eco,6_final,,,,,,18398.8,wall code eco on a sha-checked copy of part-route3; touched nets estimated in the start SPEF: touched endpoints -134.9 ps before repair and +22.0 ps setup / +17.4 ps hold after (estimates); 191 cells added; 2 hold buffers at each wall code input; detailed route stopped with DRT-1231 at 3 um and 6 um halos; no routed database
+part-signoff4,sbe_partition,base,signoff,0.021338,0.0,0.011497,,0,18398.8,on part-route4 promoted to base; SIGNOFF PASS (27 checks pass)

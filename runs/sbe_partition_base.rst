@@ -102,3 +102,29 @@ clock tree (4_cts)        +23.4 ps   0          +18.7 ps
 global route (5_1_grt)    +22.6 ps   0          +20.0 ps   0 overflow
 final (6_final)           +17.5 ps   0          +13.0 ps   0
 ========================= ========== ========== ========== =============
+
+The sign-off run of that database failed the same check on another leaf::
+
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 133.93 ps (at most 60), g_slice[2].u_mac/coupling_q[27]$_DFF_P_/CLK; 4 of 5129 pins over
+
+``clkbuf_3_4_0_g_slice[2].u_mac/stage_clk``, a ``BUFx8``, stood at
+x = 52 um and drove five registers in the east channel whose spread is
+over 20 um, which the first form of the step left alone. The step now
+moves every leaf buffer that stands more than 20 um from the middle of its
+registers, whatever their spread. Ten leaves moved, and the flow ran again
+from the tree (``make sbe_partition-final`` on a copy of the placed
+database, then views).
+
+========================= ========== ========== ========== =============
+stage                     WNS at SS  TNS at SS  hold at FF DRC
+========================= ========== ========== ========== =============
+clock tree (4_cts)        +23.4 ps   0          +16.7 ps
+final (6_final)           +21.3 ps   0          +11.0 ps   0
+========================= ========== ========== ========== =============
+
+The sign-off run of this database passed every check, the clock slew
+included (the only failure was the pending row that no longer had a
+failure under it). The partition has 39,982 instances, 62.4 %
+utilization, 13.6 % SLVT, and 393 ps of setup slack into the state SRAM's
+write data.

@@ -10,9 +10,10 @@ synth = "build/sbe_partition/$variant/results/1_synth.v"
 odb = "build/sbe_partition/$variant/results/6_final.odb"
 gds = "build/sbe_partition/$variant/results/6_final.gds"
 
-# The eco revision is an edit of the routed base revision, whose copy in
-# eco/start is the start of the edit. Placement is not kept, because the
-# edit may add or move up to 300 instances.
+# The eco revision is an edit of the routed base revision. Its start is the
+# copy in eco/start, whose sums in base.sha256 are those of the base
+# results. Placement is not kept, because the edit may add or move up to
+# 300 instances.
 [frozen]
 start = "build/sbe_partition/eco/start/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]

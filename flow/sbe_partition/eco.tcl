@@ -233,22 +233,23 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
 
-# reroute every net whose pins changed or moved, and the nets next to them
+# The router stops with DRT-1231 on untouched pins next to the changes once
+# it rips up their old wires, on part-route3 even with every net within 6 um
+# of a change destroyed. Every signal net is therefore routed again on the
+# guides of the incremental global route. Clock nets keep their wires
+# unless the edit touched them.
 set touched [touched_nets $block $start_insts $start_nets]
-set near [nets_near_changes $block $start_insts $::env(ECO_ROUTE_HALO)]
-utl::info FLW 958 "eco: [llength $touched] nets touched, [llength $near] nets near the changes,\
-  [destroy_wires [concat $touched $near]] wires destroyed"
+set signals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    lappend signals $net
+  }
+}
+utl::info FLW 958 "eco: [llength $touched] nets touched, [destroy_wires [concat $touched $signals]] wires destroyed"
 
-# A stop of the router (DRT-1231 again) destroys the wires within twice the
-# halo and routes once more.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 959 "eco: detailed route stopped ($message), routing again"
-  set near [nets_near_changes $block $start_insts [expr {2 * $::env(ECO_ROUTE_HALO)}]]
-  utl::info FLW 974 "eco: [destroy_wires $near] more wires destroyed"
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 set iterations 0
 while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas

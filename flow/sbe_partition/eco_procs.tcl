@@ -637,57 +637,6 @@ proc repair_hold_by_buffers {endpoints margin target cell limit} {
   return $added
 }
 
-# Signal nets of the cells within halo (um) of an added, moved or resized
-# cell. Their wires are routed again with the changed nets, because the
-# router stops with DRT-1231 on an untouched pin next to a new cell once it
-# rips up that pin's old wire.
-proc nets_near_changes {block start halo} {
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {int($halo * $dbu)}]
-  set bin [expr {10 * $dbu}]
-  set bins [dict create]
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[is_physical [$inst getMaster]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-    set name [$inst getName]
-    if {![dict exists $start $name] || [dict get $start $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed $inst
-    }
-  }
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach other [dict get $bins $bx,$by] {
-          set near [$other getBBox]
-          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-              dict set nets $net 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
 proc destroy_wires {nets} {
   set destroyed 0
   foreach net $nets {

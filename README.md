@@ -22,33 +22,33 @@ the patches in `eco/`.
 
 ## Targets and results
 
-Nothing is signed off. Both levels are routed and streamed and have had a
-whole `signoff run`, and both runs end in SIGNOFF FAIL on the items listed
-in `signoff/pending`. The partition figures come from the flow run of
-commit d7a2801 (run part-route3), and its sign-off run part-signoff2. The
-top figures come from the flow run of commit a193b87 (run top-base2-final)
-and its sign-off run top-signoff1. Timing rests on the typical-only SRAM
-views and, at the top, on the partition's abstract views, so every timing
-figure is an estimate.
+The partition is signed off: `signoff run signoff/sbe_partition.toml`
+gave SIGNOFF PASS on its routed database (run part-signoff4, flow of commit
+28ccef3, run part-route4). The top is not signed off. Its whole
+`signoff run` (top-signoff1, flow of commit a193b87, run top-base2-final)
+ended in SIGNOFF FAIL on the items listed in `signoff/pending`, and it was
+made with the partition before its last rebuild. Timing rests on the
+typical-only SRAM views and, at the top, on the partition's abstract views,
+so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +17.5 ps, top +41.8 ps, flat +23.1 ps | part-signoff2, top-signoff1, flat-timing |
-| core clock, hold at FF | met | partition +13.0 ps, top +1.3 ps, flat +1.3 ps | part-signoff2, top-signoff1, flat-timing |
-| fabric clock and scan shift (10 ns) | met in both modes | met at both levels and flat | part-signoff2, top-signoff1, flat-timing |
-| clock slew at registers, TT | 60 ps | partition 133.9 ps on 4 of 5,129 pins, top 68.5 ps on 2 of 4,730 pins | part-signoff2, top-signoff1 |
+| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +21.3 ps, top +41.8 ps, flat +23.1 ps | part-signoff4, top-signoff1, flat-timing1 |
+| core clock, hold at FF | met | partition +11.5 ps, top +1.3 ps, flat +1.3 ps | part-signoff4, top-signoff1, flat-timing1 |
+| fabric clock and scan shift (10 ns) | met in both modes | met at both levels and flat | part-signoff4, top-signoff1, flat-timing1 |
+| clock slew at registers, TT | 60 ps | partition met, top 68.5 ps on 2 of 4,730 pins | part-signoff4, top-signoff1 |
 | data slew, Liberty limit | 320 ps | top 348 ps on up to 28 pins | top-signoff1 |
 | rows accumulated per cycle | 8 to 16 | 8 | runs/rows_per_cycle.rst |
 | cycles per pass | 4096 / rows + at most 32 | 538.01 (turnaround 26) | testbench workload run |
-| partition instances | about 24,000 | 31,763 after synthesis, 39,930 routed | part-signoff2 |
-| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 56.1 % at synthesis, ratio 1.103, 62.4 % routed | check_targets on part-route3 |
+| partition instances | about 24,000 | 31,763 after synthesis, 39,982 routed | part-signoff4 |
+| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 56.1 % at synthesis, ratio 1.103, 62.4 % routed | check_targets on part-route4 |
 | SLVT share of cells | at most 32 % at each level | partition 13.6 %, top 13.4 % | check_targets |
 | channels between partitions | at most 10 um | 4.32 um | check_targets on top-base2-final |
 | pins | partition pins on the spine edge, host pins west | all 381 of each partition, all 383 host pins | check_targets |
-| routing | partition M1 to M6, top to M7 | 0 overflow, 0 DRC markers at both levels, LVS and DRC pass | part-signoff2, top-signoff1 |
-| static IR drop | 0.75 % partition, 2.25 % top | within both (ir passes at each level) | part-signoff2, top-signoff1 |
-| testbench | passes against the model | 8 runs pass on RTL and netlists; coverage 100 % lines and branches with listed exclusions; mutants 27/30 and 16/20 (partition) | part-signoff2 |
-| scan | 8 chains a partition, chains of one clock | every chain flushed on both final netlists | scan_shift |
+| routing | partition M1 to M6, top to M7 | 0 overflow, 0 DRC markers at both levels, LVS and DRC pass | part-signoff4, top-signoff1 |
+| static IR drop | 0.75 % partition, 2.25 % top | within both (ir passes at each level) | part-signoff4, top-signoff1 |
+| testbench | passes against the model | 8 runs pass on RTL and netlists; coverage 100 % lines and branches with listed exclusions; mutants pass at both levels | part-signoff4, top-signoff1 |
+| scan | 8 chains a partition, chains of one clock | every chain flushed: 5,129 flops in the partition, 25,246 in the top with its partitions | scan_shift on part-route3 and top-base2-final |
 | reset, four-state | no control output unknown after reset | passes | xprop_check |
 
 ## Status
@@ -61,8 +61,8 @@ Closed:
 - Testbench from the specification, eight runs, passing against the model
   on RTL and on both levels' netlists, with coverage and mutants in CI.
 - Constraints of both levels in the `func` and `shift` modes.
-- Both levels placed, clock-tree built, routed without DRC markers and
-  streamed; partition views (LEF and one Liberty file a corner, each written
+- The partition signed off (SIGNOFF PASS). Both levels placed,
+  clock-tree built, routed without DRC markers and streamed; partition views (LEF and one Liberty file a corner, each written
   in its own session) used by the top.
 - Own checks: flat timing (`make flat-timing`), clock arrival at the port
   registers (`make clock-ports`), targets (`check_targets`), scan shift on
@@ -70,17 +70,21 @@ Closed:
   whole chain.
 
 Open:
-- Clock slew at TT above 60 ps on a few registers of both levels, where
-  the tree left a leaf buffer far from its registers. A step after the tree
-  moves such buffers (`flow/common/clock_leaf.tcl`); its first form moved
-  too few at the partition, and a wider form is being run.
-- Data slew above the Liberty limit on up to 28 pins of the top, in the
-  load stream and the position store, which the top's repair did not see
-  before routing.
+- The top: clock slew at TT of 68.5 ps on two registers of one leaf, data
+  slew above the Liberty limit on up to 28 pins in the load stream and the
+  position store, which the top's repair did not see before routing, and a
+  rebuild and sign-off on the signed-off partition's views and GDS. The
+  clock leaf step that fixed the partition now runs in the top's tree hook
+  too, but has not been routed there. The top's run also failed on
+  HTRANS[0] being unread, which the configuration now lists with its
+  reason; no run has confirmed that yet.
 - Hold at FF at the top and flat is met by 1.3 ps only.
-- The eco revision is routed but misses setup by 158 ps on 12 endpoints
-  (runs/sbe_partition_eco.rst), and was made from the partition before its
-  last rebuild. The top's eco revision is not started.
+- The eco revision: its first run routed but missed setup by 158 ps on 12
+  endpoints, whose nets the repair saw without wire load. With their
+  estimates in the SPEF the repair closes them, but the router stopped with
+  a pin-access error (runs/sbe_partition_eco.rst). The top's eco revision is
+  not started.
+- `make signoff` has been run only step by step, not end to end.
 - CI takes about 28 minutes, above the aim of 20, mostly in mutants.
 - A restore after a reject is exact to 128 LSB of position, not to 1 LSB,
   because the state word keeps no low byte of the checkpoint position
