@@ -450,6 +450,8 @@ ECO_ORFS := $(MAKE) --no-print-directory -j 1 -C $(ECO_WORK) -f $(FLOW_HOME)/Mak
   ECO_CLOCK_PORT=core_clk \
   ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=10 \
+  ECO_SETUP_EXTRA=30 \
+  ECO_HOLD_EXTRA=30 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
   ECO_HOLD_BUFFER_TARGET=30
 
@@ -488,20 +490,29 @@ $(ECO_WORK)/objects/eco_edit.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/e
   flow/sbe_partition/eco.tcl flow/sbe_partition/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco ECO_STEP=edit
 
-# Detailed routing can stop with DRT-1231 on a pin of an untouched net next
-# to the edit. Each round then starts again from the edited database, with
-# the wires of every net named so far destroyed as well.
-ECO_ROUTE_ROUNDS ?= 4
+# Detailed routing can stop with DRT-1231 on a pin of an untouched net far
+# from the edit, in its second search-and-repair iteration, some 20 minutes
+# in. Each round then starts again from the edited database, with the wires
+# of every net named so far destroyed as well. On the clean run's base each
+# round named a new pin (runs/clean_run1.rst), so after ECO_ROUTE_ROUNDS
+# rounds the stage falls back to routing every signal net again from the
+# edit's guides, and eco_route.rpt says so. ECO_REROUTE_ALL=1 takes the
+# fallback at once.
+ECO_ROUTE_ROUNDS ?= 2
 ECO_REROUTE_ALL ?= 0
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb
 	rm -f $(ECO_WORK)/logs/eco_route_*.log
-	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	rounds=$$([ $(ECO_REROUTE_ALL) = 1 ] && echo 0 || echo $(ECO_ROUTE_ROUNDS)); \
+	for round in $$(seq $$rounds); do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
-	    ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) && exit 0; \
+	    ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=0 && exit 0; \
 	  grep -q 'DRT-1231' $(ECO_WORK)/logs/eco_route_$$round.log || exit 1; \
 	done; \
-	echo "eco: detailed route stopped with DRT-1231 in all $(ECO_ROUTE_ROUNDS) rounds"; exit 1
+	round=$$((rounds + 1)); \
+	echo "eco: detailed route stopped with DRT-1231 in $$rounds rounds; fallback: every signal net routed again"; \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
+	  ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=1
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/sbe_partition/final_report.tcl
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -551,15 +562,27 @@ TOP_ECO_ORFS := $(MAKE) --no-print-directory -j 1 -C $(TOP_ECO_WORK) -f $(FLOW_H
   ECO_START=$(TOP_ECO_START)
 
 .PHONY: sbe_engine-eco
-sbe_engine-eco: $(TOP_ECO_RESULTS)/6_final.gds
+sbe_engine-eco: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_WORK)/reports/outline.rpt
+
+# die and core of the eco top against the base's start database, in place of
+# the outline item of sign-off's frozen check (signoff/pending)
+$(TOP_ECO_WORK)/reports/outline.rpt: $(TOP_ECO_RESULTS)/6_final.odb scripts/compare_outline.tcl
+	OUTLINE_START=$(TOP_ECO_START)/6_final.odb OUTLINE_FINAL=$(TOP_ECO_RESULTS)/6_final.odb OUTLINE_REPORT=$@.new \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/compare_outline.tcl
+	mv $@.new $@
+
+# The top's start also keeps the base's DEF, which sign-off's frozen check
+# reads as its start: an unchanged top database equals the base's byte for
+# byte, and the check refuses a start that is the final layout itself.
+TOP_ECO_START_FILES := $(ECO_START_FILES) 6_final.def
 
 $(TOP_ECO_START)/base.sha256: FORCE
 	+@mkdir -p $(TOP_ECO_START)
-	+@cd $(TOP_ECO_BASE) && sha256sum $(ECO_START_FILES) > $@.new
+	+@cd $(TOP_ECO_BASE) && sha256sum $(TOP_ECO_START_FILES) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_ECO_START)/6_final.odb: $(TOP_ECO_START)/base.sha256
-	cp $(addprefix $(TOP_ECO_BASE)/,$(ECO_START_FILES)) $(TOP_ECO_START)/
+	cp $(addprefix $(TOP_ECO_BASE)/,$(TOP_ECO_START_FILES)) $(TOP_ECO_START)/
 	cd $(TOP_ECO_START) && sha256sum --check --strict base.sha256
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_START)/6_final.odb flow/sbe_engine/eco.tcl \

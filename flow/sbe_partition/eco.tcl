@@ -220,10 +220,47 @@ read_start_parasitics $::env(ECO_START)/6_final.spef $::env(OBJECTS_DIR)/eco_est
 set endpoints [touched_endpoints $touched]
 report_touched $endpoints eco_placed
 
+# The estimates above read optimistic on the changed registers' paths. On the
+# clean run's base, sign-off found the new select of bit 14 29 ps slower at
+# SS than the repair's estimate (+12.1 ps estimated, -15.7 ps signed off),
+# and the hold of wall_code_q[0], which captures cfg_word[14] straight from
+# its port, 29 ps worse at FF (at least +15.3 ps estimated, -13.4 ps signed
+# off). The changed registers are therefore repaired with ECO_SETUP_EXTRA ps
+# more setup uncertainty, and those among them that capture a data port with
+# ECO_HOLD_EXTRA ps more hold uncertainty. Both are taken off again after the
+# repair, so that no written constraint carries them.
+set changed_clocks {}
+set port_capture_clocks {}
+foreach entry $changed_flops {
+  set name [[lindex $entry 0] getName]
+  set clock_pin [get_pins $name/CLK]
+  lappend changed_clocks $clock_pin
+  foreach start [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
+    set start_name [get_full_name $start]
+    if {[llength [get_ports -quiet $start_name]] && $start_name ni {core_rst_n scan_en scan_mode}} {
+      lappend port_capture_clocks $clock_pin
+      break
+    }
+  }
+}
+if {[llength $changed_clocks] != $::env(ECO_REGISTER_COUNT)} {
+  utl::error FLW 959 "eco: [llength $changed_clocks] changed registers, not $::env(ECO_REGISTER_COUNT)"
+}
+set_clock_uncertainty -setup [expr {25.0 + $::env(ECO_SETUP_EXTRA)}] $changed_clocks
+if {[llength $port_capture_clocks]} {
+  set_clock_uncertainty -hold [expr {8.0 + $::env(ECO_HOLD_EXTRA)}] $port_capture_clocks
+}
+utl::info FLW 960 "eco: [llength $changed_clocks] changed registers repaired with $::env(ECO_SETUP_EXTRA) ps\
+  more setup margin, [llength $port_capture_clocks] of them capturing ports with $::env(ECO_HOLD_EXTRA) ps more hold margin"
+
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
 repair_hold_by_buffers $endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER_TARGET) $::env(ECO_HOLD_BUFFER) 16
+unset_clock_uncertainty -setup $changed_clocks
+if {[llength $port_capture_clocks]} {
+  unset_clock_uncertainty -hold $port_capture_clocks
+}
 report_touched $endpoints eco_repaired
 set locked {}
 foreach inst [$block getInsts] {

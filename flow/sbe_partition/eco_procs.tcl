@@ -704,17 +704,18 @@ proc route_round {edited round} {
   }
   set rerouted [expr {[llength $touched] + [llength $named]}]
 
-  # fallback, for a run whose rounds all stop
+  # fallback, for a run whose rounds all stop: every signal net
+  set destroy $named
   if {$::env(ECO_REROUTE_ALL)} {
-    set named {}
+    set destroy {}
     foreach net [$block getNets] {
       if {[$net getSigType] eq "SIGNAL"} {
-        lappend named $net
+        lappend destroy $net
       }
     }
-    set rerouted [llength $named]
+    set rerouted [llength $destroy]
   }
-  utl::info FLW 981 "eco: route round $round, [destroy_wires $named] more wires destroyed, $rerouted nets to route"
+  utl::info FLW 981 "eco: route round $round, [destroy_wires $destroy] more wires destroyed, $rerouted nets to route"
 
   set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -736,6 +737,7 @@ proc route_round {edited round} {
 
   set file [open $::env(REPORTS_DIR)/eco_route.rpt w]
   puts $file "rounds $round"
+  puts $file "fallback_reroute_all $::env(ECO_REROUTE_ALL)"
   puts $file "nets_rerouted $rerouted"
   puts $file "nets_touched [llength $touched]"
   puts $file "antenna_rounds $iterations"
