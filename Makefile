@@ -492,16 +492,17 @@ $(ECO_WORK)/objects/eco_edit.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/e
 
 # Detailed routing can stop with DRT-1231 on a pin of an untouched net far
 # from the edit, in its second search-and-repair iteration, some 20 minutes
-# in. Each round then starts again from the edited database, with the wires
-# of every net named so far destroyed as well. On the clean run's base each
-# round named a new pin (runs/clean_run1.rst), so after ECO_ROUTE_ROUNDS
-# rounds the stage falls back to routing every signal net again from the
-# edit's guides, and eco_route.rpt says so. ECO_REROUTE_ALL=1 takes the
-# fallback at once.
+# in: on the clean run's base each round named a new scan input
+# (runs/clean_run1.rst), whose wire joins the pin's Metal2 shape in another
+# global-routing cell than its access point. Each round therefore also
+# destroys the wires of every net so joined (eco_access_risk.py), and of
+# every net named so far. After ECO_ROUTE_ROUNDS rounds the stage falls back
+# to routing every signal net again from the edit's guides, and
+# eco_route.rpt says so. ECO_REROUTE_ALL=1 takes the fallback at once.
 ECO_ROUTE_ROUNDS ?= 2
 ECO_REROUTE_ALL ?= 0
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb flow/sbe_partition/eco_access_risk.py
 	rm -f $(ECO_WORK)/logs/eco_route_*.log
 	rounds=$$([ $(ECO_REROUTE_ALL) = 1 ] && echo 0 || echo $(ECO_ROUTE_ROUNDS)); \
 	for round in $$(seq $$rounds); do \

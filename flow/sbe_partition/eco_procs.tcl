@@ -696,16 +696,38 @@ proc route_round {edited round} {
   foreach name $touched {
     dict set known $name 1
   }
+  # Nets whose wires join a pin's upper shape in another global-routing cell
+  # than the pin's access point would stop the router with DRT-1231
+  # (flow/sbe_partition/eco_access_risk.py); their wires go too.
+  set risk_file $::env(OBJECTS_DIR)/eco_access_risk_$round.txt
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -python -no_splash $::env(PROJECT_ROOT)/flow/sbe_partition/eco_access_risk.py \
+    $edited $risk_file >@ stdout 2>@ stderr
+  set file [open $risk_file]
+  set risky {}
+  foreach name [lsearch -all -inline -not [split [read $file] \n] {}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "eco: no net $name in the edited database"
+    }
+    if {![dict exists $known $name]} {
+      dict set known $name 1
+      lappend risky $net
+    }
+  }
+  close $file
+
   set named {}
   foreach net [access_failures $block $logs] {
     if {![dict exists $known [$net getName]]} {
+      dict set known [$net getName] 1
       lappend named $net
     }
   }
-  set rerouted [expr {[llength $touched] + [llength $named]}]
+  set rerouted [expr {[llength $touched] + [llength $risky] + [llength $named]}]
 
   # fallback, for a run whose rounds all stop: every signal net
-  set destroy $named
+  set destroy [concat $risky $named]
   if {$::env(ECO_REROUTE_ALL)} {
     set destroy {}
     foreach net [$block getNets] {
@@ -740,6 +762,7 @@ proc route_round {edited round} {
   puts $file "fallback_reroute_all $::env(ECO_REROUTE_ALL)"
   puts $file "nets_rerouted $rerouted"
   puts $file "nets_touched [llength $touched]"
+  puts $file "nets_access_risk [llength $risky]"
   puts $file "antenna_rounds $iterations"
   foreach net $named {
     puts $file "named [$net getName]"
