@@ -643,6 +643,20 @@ with the stimulus that the interface reference allows.
    * - Partition: restore flag loaded while ``st_valid`` is low
      - The top changes ``st_restore`` at the decision, after the ended pass
        has read the flag for the last time and before the next pass reads it.
+   * - Partition: bit 7 of spin 15's high byte inverted in the compare with
+       +64 that picks the initial low byte
+     - The compare is used only in an initial pass, whose positions come
+       from the top's initial fill (engine specification, Initial
+       positions) and lie between -2 and 1. The mutant differs only at a
+       high byte of 0x40, which never arrives.
+
+The last survivor was checked on a copy of the RTL with the mutant applied
+by hand. All ten runs of ``signoff run signoff/sbe_partition.toml --only
+bench`` pass on it, and a probe added to the copy counted only the high
+bytes 0xFE, 0xFF, 0x00 and 0x01 at the partition pins in the initial passes
+of every run. The same compare inverted at a high byte of 0x00, which the
+fill does give, fails all ten runs (the first at NACC of the short workload
+run).
 
 Each of these needs stimulus that the interface reference rules out, or
 shows only in output timing that it leaves free, so no survivor is left open.
