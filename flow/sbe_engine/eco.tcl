@@ -81,6 +81,19 @@ if {[llength $wall_pins] != 8} {
   utl::error FLW 985 "top eco: found [llength $wall_pins] wall code pins, not 8"
 }
 
+# Every other path that the partition views time starts or ends at a
+# partition pin. Paths between the top's own cells don't read the views, so
+# their worst slack is printed but decides nothing here.
+set partition_inputs {}
+set partition_outputs {}
+foreach pin [get_pins -of_objects [get_cells u_part*]] {
+  if {[get_property $pin direction] eq "input"} {
+    lappend partition_inputs $pin
+  } else {
+    lappend partition_outputs $pin
+  }
+}
+
 set broken 0
 foreach {side scene} {max slow min fast} {
   foreach pin $wall_pins {
@@ -94,13 +107,23 @@ foreach {side scene} {max slow min fast} {
       incr broken
     }
   }
-  set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-  set worst_slack [get_property $worst slack]
-  puts [format "top eco: worst %s slack %.1f ps at %s, to %s" $side $worst_slack $scene \
-    [get_full_name [get_property $worst endpoint]]]
-  if {$worst_slack < 0} {
-    incr broken
+  foreach {direction pins} [list -to $partition_inputs -through $partition_outputs] {
+    set path [lindex [find_timing_paths $direction $pins -path_delay $side -scenes $scene \
+      -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      utl::error FLW 989 "top eco: no $side path $direction the partition pins"
+    }
+    set slack [get_property $path slack]
+    puts [format "top eco: worst %s slack %.1f ps at %s %s the partition pins, %s to %s" $side $slack $scene \
+      [string trimleft $direction -] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      incr broken
+    }
   }
+  set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  puts [format "top eco: worst %s slack %.1f ps at %s over the whole top, to %s" $side \
+    [get_property $worst slack] $scene [get_full_name [get_property $worst endpoint]]]
 }
 
 # A repair would move cells of the frozen top, so a miss stops the stage
