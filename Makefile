@@ -85,7 +85,7 @@ $(1)-views: $$($(1)_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_
 # are written under make -n too (the + prefix), so that a dry run lists only
 # the steps that would run.
 $(1)_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final gds views
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final gds views
 $$(foreach step,$$($(1)_STEPS),$$($(1)_STAMPS)/$$(step).sha): FORCE
 	+@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^))
 
@@ -133,9 +133,13 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/4_cts.s
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/5_1_grt.sha
 	$$($(1)_ORFS) do-5_1_grt
 
-# detailed route, antenna repair and filler cells
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/5_route.sha
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed route and antenna repair, then the last fixes on the routed
+# database ($(1)_ROUTE_ECO) and the filler cells
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/5_2_route.sha
+	$$($(1)_ORFS) do-5_2_route
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_STAMPS)/5_route.sha
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc $$($(1)_ROUTE_ECO)
 
 # 6_final.odb, with its .v, .def, .sdc and .spef
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/6_final.sha
@@ -200,6 +204,14 @@ $(sbe_engine_STAMPS)/3_1_place_gp_skip_io.sha: flow/sbe_engine/scan_stitch.tcl
 $(sbe_engine_STAMPS)/3_place.sha: flow/sbe_engine/report.tcl
 $(sbe_engine_STAMPS)/4_cts.sha: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl
 $(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_pre.tcl flow/sbe_engine/grt_post.tcl
+
+# Last fixes on the routed top, ahead of the filler cells (flow/sbe_engine/route_eco.tcl).
+# top-clean2 signed off 60.5 ps of clock slew at TT on one register of
+# clknet_leaf_2_core_clk, and hold 0.1 ps short at FF on one scan input;
+# flat timing found one partition-edge capture 0.8 ps short at FF.
+sbe_engine_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/sbe_engine/route_eco.tcl
+$(sbe_engine_STAMPS)/5_route.sha: flow/sbe_engine/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
+  flow/sbe_partition/eco_access_risk.py
 $(sbe_engine_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
 
 # the merge takes the partition's GDS, so a new partition layout streams the top again

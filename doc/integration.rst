@@ -9,16 +9,14 @@ two revisions. The base revision is the frozen design, and the eco revision
 adds the partially inelastic wall of the engine specification, section Late
 change.
 
-Every figure below names the run that produced it. The RTL has changed for
-exact checkpoint restore (review item R16), which adds one partition output,
-``up_low``. The pin and budget tables come from the first clean
-``make signoff`` on the R16 RTL (partition run part-clean1, top run
-top-clean1); the partition of that run failed two sign-off items (hold at
-FF on ``scan_in[0]`` and slew at FF on one net), so they are provisional.
-The clock tables and the hand-off list below are from the builds made
-before the change (part-route4, top-base2-final) and are marked so.
-``make handoff-files`` writes the pin and budget tables again from the
-current databases.
+Every figure below names the run that produced it. The pin, budget, clock
+and drop figures come from the second clean ``make signoff`` (partition run
+part-clean2, top run top-clean2, eco partition part-eco-clean2; record in
+``runs/clean_run2.rst``). Both partition revisions passed sign-off in that
+run. The top failed two items by less than a picosecond (hold at FF on one
+scan input, clock slew at TT on one register), so its figures are
+provisional. ``make handoff-files`` writes the pin and budget tables again
+from the current databases.
 
 Deliverables
 ------------
@@ -80,7 +78,8 @@ eco              ``sbe_engine``    none                  not built; ``make hando
 The base files were made with the level builds held back (``make -o``),
 because the RTL had changed for R16 since part-route4 and the top's
 partition views had changed with part-route4. A plain ``make handoff-base``
-would rebuild both levels first.
+would rebuild both levels first. No hand-off has been built from clean run
+2, whose top is not signed off.
 
 Partition pins
 --------------
@@ -89,7 +88,7 @@ The partition's die is 142.992 x 129.6 um. All 382 signal pins lie on the
 north edge in M5, with their centres 0.048 um inside the edge, in seven
 groups from west to east. The bits of a bus ascend from west to east. The
 full list, with every pin's position, is ``handoff/sbe_partition.pins.csv``
-(part-clean1).
+(part-clean2).
 
 ===== ========================================================== ===== ========= ==================
 group ports                                                      pins  order     x (um)
@@ -111,7 +110,7 @@ edge faces south onto the spine, and every pin keeps its x position.
 The top's 383 signal pins lie on its west edge in M4, between y = 131.772 um
 and y = 186.780 um, in the order in which the I/O placer set them near their
 registers. They are listed from south to north in
-``handoff/sbe_engine.pins.csv`` (top-clean1).
+``handoff/sbe_engine.pins.csv`` (top-clean2).
 
 Port budgets
 ------------
@@ -134,44 +133,43 @@ is the amount by which the top's own shortest path may end before the mean
 clock arrival.
 
 The figures are from ``scripts/port_budgets.tcl`` (``make handoff-files``) on
-part-clean1 in the functional mode, at SS and FF with the flow's parasitics.
+part-clean2 in the functional mode, at SS and FF with the flow's parasitics.
 The table gives the worst bit of each port. The list of every bit, with the
 register at its inner end, is ``handoff/sbe_partition.budgets.csv``.
 
 ===================== ==== ============= ============= ============= ============= ===========
 port                  bits partition, SS partition, FF top, SS       top, FF       hold, FF
 ===================== ==== ============= ============= ============= ============= ===========
-``core_rst_n``        1    196.0 ps      104.2 ps      722.0 ps      813.8 ps      14.0 ps
-``dc_valid``          1    197.6 ps      109.6 ps      720.4 ps      808.4 ps      24.0 ps
-``dc_accept``         1    168.0 ps      92.3 ps       750.0 ps      825.7 ps      6.4 ps
-``st_valid``          1    260.1 ps      139.3 ps      657.9 ps      778.7 ps      17.2 ps
-``st_initial``        1    173.8 ps      93.4 ps       744.2 ps      824.6 ps      9.1 ps
-``st_p``              16   210.1 ps      100.1 ps      707.9 ps      817.9 ps      5.3 ps
-``st_q``              16   193.5 ps      93.9 ps       724.5 ps      824.1 ps      3.8 ps
-``st_r``              16   210.0 ps      102.1 ps      708.0 ps      815.9 ps      4.0 ps
-``cfg_word[0]``       1    192.3 ps      95.6 ps       725.7 ps      822.4 ps      10.9 ps
-``dn_valid``          1    191.0 ps      96.9 ps       727.0 ps      821.1 ps      10.9 ps
-``dn_kind``           1    206.5 ps      101.1 ps      711.5 ps      816.9 ps      14.7 ps
-``dn_self``           1    192.0 ps      101.3 ps      726.0 ps      816.7 ps      15.1 ps
-``dn_addr``           10   210.9 ps      106.4 ps      707.1 ps      811.6 ps      6.9 ps
-``dn_data``           128  226.8 ps      106.5 ps      691.2 ps      811.5 ps      6.2 ps
-``up_valid``          1    213.8 ps      106.5 ps      704.2 ps      811.5 ps      88.2 ps
-``up_low``            1    202.5 ps      100.7 ps      715.5 ps      817.3 ps      82.8 ps
-``up_group``          3    211.6 ps      106.3 ps      706.4 ps      811.7 ps      84.8 ps
-``up_energy_valid``   1    206.8 ps      100.6 ps      711.2 ps      817.4 ps      83.3 ps
-``up_energy``         18   219.2 ps      114.6 ps      698.8 ps      803.4 ps      71.9 ps
-``up_data``           128  187.7 ps      89.2 ps       730.3 ps      828.8 ps      48.5 ps
-``scan_in``           8    206.4 ps      106.7 ps      711.6 ps      811.3 ps      -4.9 ps
-``scan_out``          8    240.0 ps      142.8 ps      678.0 ps      775.2 ps      52.8 ps
+``core_rst_n``        1    190.2 ps      99.4 ps       727.8 ps      818.6 ps      9.6 ps
+``dc_valid``          1    220.5 ps      122.1 ps      697.5 ps      795.9 ps      35.0 ps
+``dc_accept``         1    243.0 ps      120.9 ps      675.0 ps      797.1 ps      32.4 ps
+``st_valid``          1    302.5 ps      160.1 ps      615.5 ps      757.9 ps      31.1 ps
+``st_initial``        1    208.3 ps      107.1 ps      709.7 ps      810.9 ps      21.5 ps
+``st_p``              16   269.1 ps      128.1 ps      648.9 ps      789.9 ps      29.5 ps
+``st_q``              16   282.9 ps      134.4 ps      635.1 ps      783.6 ps      28.4 ps
+``st_r``              16   251.3 ps      123.2 ps      666.7 ps      794.8 ps      26.3 ps
+``cfg_word[0]``       1    247.2 ps      121.1 ps      670.8 ps      796.9 ps      34.1 ps
+``dn_valid``          1    237.8 ps      118.2 ps      680.2 ps      799.8 ps      30.1 ps
+``dn_kind``           1    240.9 ps      117.1 ps      677.1 ps      800.9 ps      29.5 ps
+``dn_self``           1    267.4 ps      131.6 ps      650.6 ps      786.4 ps      43.3 ps
+``dn_addr``           10   266.9 ps      130.6 ps      651.1 ps      787.4 ps      28.6 ps
+``dn_data``           128  287.5 ps      135.5 ps      630.5 ps      782.5 ps      23.0 ps
+``up_valid``          1    211.1 ps      106.0 ps      706.9 ps      812.0 ps      87.5 ps
+``up_low``            1    200.3 ps      99.8 ps       717.7 ps      818.2 ps      82.0 ps
+``up_group``          3    210.1 ps      105.7 ps      707.9 ps      812.3 ps      84.7 ps
+``up_energy_valid``   1    206.9 ps      101.0 ps      711.1 ps      817.0 ps      83.6 ps
+``up_energy``         18   219.2 ps      114.8 ps      698.8 ps      803.2 ps      72.3 ps
+``up_data``           128  186.9 ps      89.1 ps       731.1 ps      828.9 ps      48.6 ps
+``scan_in``           8    253.6 ps      127.6 ps      664.4 ps      790.4 ps      18.9 ps
+``scan_out``          8    237.2 ps      126.1 ps      680.8 ps      791.9 ps      52.9 ps
 ===================== ==== ============= ============= ============= ============= ===========
 
 Every port stays within the partition's 352 ps. The least that the top has
-at SS is 657.9 ps (``st_valid``), 91.9 ps above its share. The least hold
-slack at FF is -4.9 ps (``scan_in``), the miss that sign-off found in
-part-clean1 (-4.3 ps); the repair after global route now keeps 20 ps more
-hold margin at the registers behind data ports (run part-fix1, +10.6 ps
-worst hold at FF; its tables were not written). No port path passes through
-an SRAM.
+at SS is 615.5 ps (``st_valid``), 49.5 ps above its share. The least hold
+slack at FF is 9.6 ps (``core_rst_n``). The data ports gained hold since
+part-clean1 (``scan_in`` from -4.9 to 18.9 ps), because the repair after
+global route keeps 20 ps more hold margin at the registers behind them. No
+port path passes through an SRAM.
 
 Five ports have no timed path. ``st_restore`` has no load, ``core_clk`` is the clock, ``scan_en`` is held
 at 0 in the functional mode, and ``scan_mode`` and ``cfg_word[15:1]`` have no
@@ -185,36 +183,34 @@ Clocks
 
 Only ``core_clk`` enters the partition, and scan shift runs on it at 10 ns.
 ``fab_clk`` stays in the top. The arrival of ``core_clk`` was measured by
-``make clock-ports`` on part-route4 and on top-base2-final, with the top
-reading part-route4's models.
+``make clock-ports`` in clean run 2, on part-clean2 and on top-clean2 with
+the top reading part-clean2's models.
 
 =========================================== ============= ============= =============
 figure                                      SS            TT            FF
 =========================================== ============= ============= =============
-partition alone, port registers, mean       292.6 ps      214.0 ps      171.1 ps
-partition alone, port registers, earliest   267.0 ps      194.1 ps      155.1 ps
-partition alone, port registers, latest     312.5 ps      228.5 ps      182.7 ps
-partition alone, all registers, mean        285.5 ps      208.8 ps      167.4 ps
-model insertion, shortest                   206.8 ps      156.5 ps      127.3 ps
-model insertion, longest                    309.4 ps      231.5 ps      190.6 ps
-model insertion, middle                     258.1 ps      194.0 ps      159.0 ps
-top, arrival at ``u_part0/core_clk``        217.6 ps      167.1 ps      139.8 ps
-top, arrival at ``u_part1/core_clk``        209.1 ps      159.4 ps      132.5 ps
-top, arrival at ``u_part2/core_clk``        217.7 ps      167.1 ps      139.8 ps
-top, arrival at ``u_part3/core_clk``        209.1 ps      159.4 ps      132.5 ps
-top, own registers, mean                    455.5 ps      338.0 ps      273.0 ps
-partitions after the top's mean, least      11.6 ps       15.3 ps       18.5 ps
-partitions after the top's mean, most       20.3 ps       23.1 ps       25.8 ps
+partition alone, port registers, mean       300.5 ps      219.9 ps      175.4 ps
+partition alone, port registers, earliest   282.6 ps      206.7 ps      164.1 ps
+partition alone, port registers, latest     313.6 ps      230.7 ps      185.0 ps
+partition alone, all registers, mean        290.2 ps      212.2 ps      169.5 ps
+model insertion, shortest                   188.4 ps      142.2 ps      115.4 ps
+model insertion, longest                    323.4 ps      243.5 ps      200.7 ps
+model insertion, middle                     255.9 ps      192.8 ps      158.1 ps
+top, arrival at ``u_part0/core_clk``        197.0 ps      152.1 ps      127.7 ps
+top, arrival at ``u_part1/core_clk``        187.8 ps      143.6 ps      120.0 ps
+top, arrival at ``u_part2/core_clk``        196.9 ps      152.0 ps      127.6 ps
+top, arrival at ``u_part3/core_clk``        187.7 ps      143.5 ps      119.9 ps
+top, own registers, mean                    440.4 ps      326.4 ps      264.0 ps
+partitions after the top's mean, least      3.2 ps        10.0 ps       13.9 ps
+partitions after the top's mean, most       12.5 ps       18.5 ps       21.8 ps
 =========================================== ============= ============= =============
 
 The partition alone is timed with a ``BUFx4_ASAP7_75t_R`` driving its clock
 pin, while the model's insertion starts at the pin, which explains most of
-the 27 ps between the two means at SS. The top places the partition's
+the 45 ps between the two means at SS. The top places the partition's
 registers at the pin arrival plus the middle of the model's insertion, and
-balances that against the mean of its own registers. Top-base2-final was
-balanced to an earlier model whose middle was 253.7 ps at SS, so with
-part-route4's models the partitions' registers arrive 11.6 to 20.3 ps after
-the top's mean at SS.
+balances that against the mean of its own registers, so the partitions'
+registers arrive 3.2 to 12.5 ps after the top's mean at SS.
 
 Reset
 -----
@@ -272,8 +268,8 @@ and 2.25 % in the top.
 =========== ====== ================== ================ ===============
 level       limit  drop               share of limit   run
 =========== ====== ================== ================ ===============
-partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean1
-top         2.25 % 2.18 % (15.26 mV)  97 %             top-clean1
+partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean2
+top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean2
 =========== ====== ================== ================ ===============
 
 The top's figure rests on the analysis's model of a partition: its whole
@@ -312,11 +308,11 @@ item                        base                                         eco
 partition RTL               frozen                                       frozen RTL with the patches of ``eco/``
 clamped momentum            0                                            ``-(y1 >>> k)``, ``k`` from ``cfg_word[15:14]``
 ``cfg_word[15:14]``         no load                                      two registers, ``u_update/wall_code_q``
-partition layout            part-clean1                                  a scripted edit of the routed base, at most 300 instances added or moved
+partition layout            part-clean2                                  a scripted edit of the routed base, at most 300 instances added or moved
 pins, outline, clock tree   as placed                                    kept from the base (sign-off's frozen check)
-state of the partition      fails hold and slew at FF (part-clean1)      clean run 1: 214 added, 66 removed, 0 moved; fails slack and slew
+state of the partition      SIGNOFF PASS (part-clean2)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean2)
 top RTL                     unchanged                                    unchanged
-top layout                  top-clean1 (fails levels alone)              the base's, no cell changed (top-eco-clean1)
+top layout                  top-clean2 (fails hold and clock slew)       the base's, no cell changed (top-eco-clean2)
 =========================== ============================================ =====================================================
 
 The revision is fixed by the partition layout that the top merges, and
@@ -333,15 +329,15 @@ The SRAM views are typical only, and the top is timed on the partition's
 models, so these figures are estimates:
 
 * the partition's and the top's sign-off slacks and every timing figure of
-  the top (part-signoff4, top-signoff1),
+  the top (part-clean2, part-eco-clean2, top-clean2),
 * the top's clock arrivals and the partitions' offsets in the clocks table,
-  which rest on the partition's models (part-route4 models on
-  top-base2-final),
+  which rest on the partition's models (part-clean2's models on top-clean2),
 * the Liberty models of both levels, which carry the SRAMs' typical delays
   at every corner,
 * both drop figures, which take every SRAM at an assumed power (2.5 mW a
-  coupling SRAM, 1.5 mW any other), and the top's figure, which was made
-  with the partition layout of part-route3.
+  coupling SRAM, 1.5 mW any other), and the top's figure, which models each
+  partition's current as entering at its centre line (section Supply and
+  layers).
 
 The port budgets and the partition-alone clock arrivals pass through no
 SRAM and rest on no model.

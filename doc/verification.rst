@@ -754,6 +754,13 @@ registers spread over 35.2 ps at SS, and the partitions' registers lie
 within 17.7 ps of the top's mean there. With a SPEF of another design the
 script stops with 40,367 drivers without parasitics.
 
+``scripts/compare_outline.tcl`` compares the die and core boxes of the eco
+top's final database with those of the base top's, in place of the outline
+item of the sign-off command's frozen check, which reads the base's DEF and
+takes its core box from the rows alone. On clean run 2 both boxes are
+unchanged. Given the partition's database in place of the eco top's, the
+script fails with both boxes changed, and it stops on a missing database.
+
 ``make signoff`` rebuilds both levels in their base variants to GDS and the
 partition's views, and then runs the sign-off command on each level and the
 own checks on the final results. Every step runs even when one before it

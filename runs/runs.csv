@@ -70,3 +70,11 @@ part-eco-clean1-all,sbe_partition,eco,6_final,,,,,0,18398.8,eco stage fallback o
 part-eco-clean1-signoff,sbe_partition,eco,signoff,-0.015685,-0.0157,-0.013419,,,18398.8,--only frozen equiv routing slack electrical clocks goals placement: frozen equiv routing clocks goals pass (eco_instances 214); slack fails (setup -15.7 ps new select of bit 14; hold -13.4 ps at FF cfg_word[14] to wall_code_q) and electrical (351.1 ps at FF on the base's 98-load net)
 top-eco-clean1,sbe_engine,eco,6_final,0.0421,0.0,0.0021,,,92490.9,top eco stage on part-eco-clean1-all views: abstracts equal in 431 shapes; wall code pins setup >= +552.0 ps and hold >= +36.7 ps; no cell changed
 top-eco-clean1-signoff,sbe_engine,eco,signoff,,,,,,92490.9,--only frozen slack electrical clocks goals: slack electrical clocks pass; frozen stops with 'frozen.start is the final layout itself' (no cell changed); goals need the bench figures that the partial run did not make
+part-clean2,sbe_partition,base,6_final,0.0039,0.0,0.0161,0,0,18398.8,clean run 2: fresh clone of a07b450; 39691 cells placed; util 62.9 %; SLVT 14.3 %
+part-clean2-signoff,sbe_partition,base,signoff,0.00395,0.0,0.010632,,0,18398.8,SIGNOFF PASS: 28 passed; clock slew 33.3 ps; data slew 228.1 ps; IR 0.41 %; 65.9 mW
+top-clean2,sbe_engine,base,6_final,0.0427,0.0,-0.0001,0,0,92490.9,clean run 2 on part-clean2 views; 28204 cells; SLVT 13.3 %
+top-clean2-signoff,sbe_engine,base,signoff,0.040843,0.0,-0.000084,,0,92490.9,SIGNOFF FAIL: 27 passed; slack (hold -0.084 ps at FF on a scan input in u_best_vector) and clocks (60.48 ps at TT at the far end of clknet_leaf_2_core_clk); levels passes; IR 1.94 % VDD and 2.18 % VSS; 292.6 mW
+flat-clean2,sbe_engine,base,flat,0.0086,0.0,-0.0008,,,92490.9,flat timing of top-clean2 and part-clean2: setup +8.6 ps at SS; hold -0.8 ps at FF on u_part3 up_data[38] into g_port[3].data_held[38] (+10.7 ps through the partition model)
+part-eco-clean2,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage on part-clean2: 224 added 66 removed 1 moved 1 resized; one route round of 1760 nets (272 touched and 1488 joined away from their access points) to 0 violations; no fallback
+part-eco-clean2-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,first run in make signoff: frozen fails on place4404 (sized up by the repair and moved); run again by hand with it excepted: SIGNOFF PASS 29 passed; eco_instances 225; nets_rerouted 1501
+top-eco-clean2,sbe_engine,eco,6_final,0.0421,0.0,-0.0001,,,92490.9,top eco stage on part-eco-clean2 views: abstracts equal; wall code pins setup >= +415.4 ps and hold >= +132.3 ps; partition-pin paths hold >= +10.7 ps; no cell changed; database equals top-clean2's

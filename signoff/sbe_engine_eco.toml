@@ -46,6 +46,11 @@ sdc = ["constraints/sbe_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/sbe_engine.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone and answers BUSY like IDLE, with OKAY and no wait state, so HTRANS[0] has no load"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -22,38 +22,38 @@ the patches in `eco/`.
 
 ## Targets and results
 
-Neither level is signed off at present. The figures below come from the
-first clean `make signoff` (clean run 1: a fresh clone of commit 07b8cf5
-with the flow files of commit f2103cc pulled in before the steps that read
-them; record in `runs/clean_run1.rst`). In that run the partition
-(part-clean1) ended in SIGNOFF FAIL on two items, hold at FF on one data
-port into a scan input and slew at FF on one net, and the top
-(top-clean1) passed every check but levels, which fails because its
-partition failed. The fixes for both partition items are in commit
-6db0f55 and passed sign-off's slack, electrical and clocks checks on run
-part-fix1; the whole sign-off and the top were not rerun on it. Timing
-rests on the typical-only SRAM views and, at the top, on the partition's
-abstract views, so every timing figure is an estimate.
+The partition is signed off in both revisions; the top is not. The figures
+below come from the second clean `make signoff` (clean run 2: a fresh clone
+of commit a07b450, with two commits that change only the eco stages pulled
+in before the steps that read them; record in `runs/clean_run2.rst`). In
+that run the partition (part-clean2) and the eco partition
+(part-eco-clean2, whose sign-off was run again by hand once a resized
+buffer was excepted in commit f747ea9) ended in SIGNOFF PASS. The top
+(top-clean2) failed two items by less than a picosecond: hold at FF on one
+scan input (-0.084 ps) and clock slew at TT on one register (60.48 ps
+against 60), and flat timing found one partition-edge path 0.8 ps short of
+hold at FF. Timing rests on the typical-only SRAM views and, at the top, on
+the partition's abstract views, so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +6.4 ps, top +42.1 ps, flat +11.1 ps | part-clean1, top-clean1, clean run 1 flat timing |
-| core clock, hold at FF | met | partition -4.3 ps on 1 endpoint (part-fix1: +10.6 ps), top +4.4 ps, flat +1.4 ps | part-clean1, part-fix1, top-clean1 |
-| clock slew at registers, TT | 60 ps | partition 33.1 ps, top 38.7 ps | part-clean1, top-clean1 |
-| data slew, Liberty limit | 320 ps | partition 332.5 ps at FF on 19 pins of one net (part-fix1 passes), top 292.9 ps | part-clean1, part-fix1, top-clean1 |
-| static IR drop | 0.75 % partition, 2.25 % top | partition 0.41 %, top 1.94 % VDD and 2.18 % VSS | part-clean1, top-clean1 |
+| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +3.9 ps, eco partition +13.1 ps, top +40.8 ps, flat +8.6 ps | part-clean2, part-eco-clean2, top-clean2, clean run 2 flat timing |
+| core clock, hold at FF | met | partition +10.6 ps, eco partition +9.5 ps, top -0.084 ps on 1 endpoint, flat -0.8 ps on 1 partition-edge path | part-clean2, part-eco-clean2, top-clean2, clean run 2 flat timing |
+| clock slew at registers, TT | 60 ps | partition 33.3 ps, top 60.48 ps on 1 pin | part-clean2, top-clean2 |
+| data slew, Liberty limit | 320 ps | partition 228.1 ps, top 260.3 ps | part-clean2, top-clean2 |
+| static IR drop | 0.75 % partition, 2.25 % top | partition 0.41 %, top 1.94 % VDD and 2.18 % VSS | part-clean2, top-clean2 |
 | rows accumulated per cycle | 8 to 16 | 8 | runs/rows_per_cycle.rst |
-| cycles per pass | 4096 / rows + at most 32 | 541.99 (turnaround 30) | bench workload run, top-clean1 |
-| partition instances | about 24,000 | 32,628 after synthesis, 38,867 placed | part-clean1 |
-| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 62.3 % routed, ratio 1.103 | part-clean1 |
-| SLVT share of cells | at most 32 % at each level | partition 14.5 %, top 13.7 % | clean run 1 target checks |
-| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | clean run 1 target checks |
-| routing | partition M1 to M6, top to M7 | 0 overflow, DRC and LVS pass at both levels | part-clean1, top-clean1 |
-| scan | every chain shifts | 5,217 of 5,217 (partition) and 25,602 of 25,602 (engine) scan flops | clean run 1 |
-| testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass at both levels | part-clean1, top-clean1 |
-| exact restore (R16) | every bit of the checkpoint restored | 84 restore passes compared bit for bit with the model | tb/run_probes.py, clean run 1 |
-| decision loop | at most 6 registers | 6 in every pass | tb/run_probes.py, clean run 1 |
-| eco revision | at most 300 instances added or moved | 214 added, 66 removed, 0 moved (eco_instances 214) | part-eco-clean1-signoff |
+| cycles per pass | 4096 / rows + at most 32 | 541.99 (turnaround 29.99) | bench workload run, top-clean2 |
+| partition instances | about 24,000 | 32,628 after synthesis, 39,691 placed | part-clean2 |
+| partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 62.9 % routed, ratio 1.103 | part-clean2 |
+| SLVT share of cells | at most 32 % at each level | partition 14.3 %, top 13.3 % | clean run 2 target checks |
+| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | clean run 2 target checks |
+| routing | partition M1 to M6, top to M7 | 0 violations, DRC and LVS pass at both levels | part-clean2, top-clean2 |
+| scan | every chain shifts | 5,217 of 5,217 (partition), 5,219 of 5,219 (eco partition) and 25,602 of 25,602 (engine) scan flops | clean run 2 |
+| testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass at both levels | part-clean2, top-clean2 |
+| exact restore (R16) | every bit of the checkpoint restored | 84 restore passes compared bit for bit with the model | tb/run_probes.py, clean run 2 |
+| decision loop | at most 6 registers | 6 in every pass | tb/run_probes.py, clean run 2 |
+| eco revision | at most 300 instances added or moved | 224 added, 66 removed, 1 moved (eco_instances 225) | part-eco-clean2 |
 
 ## Status
 
@@ -63,31 +63,41 @@ Closed:
 - RTL of both levels with exact checkpoint restore; bench with the
   `exact_restore` test, random-start reset tests and internal probes;
   eco patches rebased and the eco bench passing.
-- Closure by class at the top: clock leaves split, slew repair margin,
-  chains re-stitched in clock-leaf order, partition-edge hold margin after
-  global route, M7 straps over each partition aligned to its centre line
-  (drop 2.95 % to 2.18 %). The top passes every sign-off check but levels
-  (top-clean1).
-- `make signoff` runs end to end from a fresh clone (clean run 1), with
-  flat timing, scan shift of both levels, the four-state reset check, the
-  clock-port measurement and the target checks passing.
+- `sbe_partition`, base and eco revisions: SIGNOFF PASS in clean run 2.
+  The eco revision is a scripted edit of the routed base (224 cells added,
+  66 removed, 1 moved), routed in one incremental round of 1,760 nets:
+  the nets whose wires join a pin's upper shape away from its access point,
+  which stopped clean run 1's rounds with DRT-1231, are found ahead and
+  routed again with the touched nets.
+- `make signoff` runs end to end from a fresh clone, with scan shift of
+  every level and revision, the four-state reset check, the clock-port
+  measurement and the target checks passing.
 - CI: 12 min 56 s (776.2 s) in a fresh clone of commit 39e7056 with an
-  empty HOME and the machine otherwise idle; 17 min 25 s (1,044.7 s) on
-  commit 52e61ce with other runs on the machine.
+  empty HOME and the machine otherwise idle.
 
 Open (`signoff/pending`):
-- The partition's two misses of clean run 1 (fixed in 6db0f55, judged by
-  part-fix1 on three checks only); levels at the top follows from them.
-- The eco revision: the edit stage works on the R16 base (214 cells added,
-  66 removed, 0 moved), but its incremental route rounds stop on DRT-1231
-  at scan inputs of untouched registers, one new pin each round; the full
-  reroute fallback routed it clean. On it, frozen (with placement), equiv,
-  routing, clocks and eco_instances pass, and slack (setup -15.7 ps, hold
-  -13.4 ps at FF on a new register behind a port) and the base's slew miss
-  fail. The top's eco stage runs and changes no cell; its slack, electrical
-  and clocks pass, and sign-off's frozen check stops because the top's
-  database equals the base's. No eco sign-off was run whole, and the
-  release is not made.
+- `sbe_engine`, base: hold at FF -0.084 ps on one scan input in
+  `u_best_vector`, and clock slew at TT 60.48 ps on `u_step_ctrl/pos_read`,
+  the far end of one clock leaf. Flat timing misses hold by 0.8 ps on one
+  partition-edge path (0.4 ps with the eco partition). A scripted stage on
+  the routed top, `flow/sbe_engine/route_eco.tcl`, splits that leaf and
+  adds hold buffers. On a copy of top-clean2 (run top-fix1) sign-off's
+  slack, clocks, electrical, routing and equivalence checks passed (hold
+  +2.9 ps, clock slew 33.2 ps), and flat timing still missed by 0.7 ps, so
+  the partition-edge margin was raised (section Top fix of
+  `runs/clean_run2.rst`). The stage has not been through a clean run.
+- `sbe_engine`, eco: the top's eco stage changes no cell, so its database
+  equals the base's, and its sign-off carries the base's two misses.
+  Sign-off's frozen check refuses an ODB start equal to the final layout,
+  so it starts from the base's DEF, from which it reads a core box of the
+  rows alone; the outline item is a 'tool:' row, and
+  `scripts/compare_outline.tcl` compares die and core of the two databases
+  in its place.
+- The hand-off views of clean run 2 were not built, and the release is not
+  made.
+- A partition mutant (spin 15's initial low byte at the + wall) survives,
+  because no stimulus that the interface allows reaches it at the engine's
+  ports (doc/verification.rst, survivors).
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`).
 
