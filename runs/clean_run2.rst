@@ -200,3 +200,20 @@ session, which times the partition through its model with both corners
 loaded, that path read +24.8 ps at FF, where sign-off read +10.4 ps and
 flat timing -0.7 ps. The partition-edge margin is therefore 27 ps (run
 top-fix2).
+
+Run top-fix2 repeated the stage with the 27 ps margin: the same leaf split
+and 65 hold buffers at 53 endpoints (19 scan inputs, 28 partition-edge
+captures of ``up_data`` and 6 other data inputs in the position store), 66
+cells added and none moved. One round
+routed 120 touched and 1,123 named nets to 0 violations in four
+iterations. The flow's final report reads +43.3 ps setup and +2.7 ps hold.
+Flat timing of top-fix2 with part-clean2 passes in both modes::
+
+    func_slow   setup +8.6 ps, hold +17.8 ps, setup across partition edges +30.4 ps: PASS
+    func_fast   hold +2.9 ps, hold across partition edges +4.8 ps: PASS
+    shift_slow  setup +636.2 ps, hold +17.8 ps: PASS
+    shift_fast  hold +2.9 ps, hold across partition edges +4.8 ps: PASS
+
+Sign-off of top-fix2 as a whole was started with a copy of the top's
+configuration pointed at the fix variant; its result is in the section
+Top-fix2 sign-off below.

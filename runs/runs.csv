@@ -78,3 +78,10 @@ flat-clean2,sbe_engine,base,flat,0.0086,0.0,-0.0008,,,92490.9,flat timing of top
 part-eco-clean2,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage on part-clean2: 224 added 66 removed 1 moved 1 resized; one route round of 1760 nets (272 touched and 1488 joined away from their access points) to 0 violations; no fallback
 part-eco-clean2-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,first run in make signoff: frozen fails on place4404 (sized up by the repair and moved); run again by hand with it excepted: SIGNOFF PASS 29 passed; eco_instances 225; nets_rerouted 1501
 top-eco-clean2,sbe_engine,eco,6_final,0.0421,0.0,-0.0001,,,92490.9,top eco stage on part-eco-clean2 views: abstracts equal; wall code pins setup >= +415.4 ps and hold >= +132.3 ps; partition-pin paths hold >= +10.7 ps; no cell changed; database equals top-clean2's
+flat-eco-clean2,sbe_engine,eco,flat,0.0178,0.0,-0.0004,,,92490.9,flat timing of top-eco-clean2 and part-eco-clean2 (by hand): setup +17.8 ps at SS; hold -0.4 ps at FF on a partition-edge capture and -0.08 ps on the base's scan input
+top-eco-clean2-signoff,sbe_engine,eco,signoff,0.040843,0.0,-0.000084,,0,92490.9,by hand: SIGNOFF FAIL 26 passed; slack and clocks (the base's misses); structure (ahb_htrans[0] not listed in the eco config; listed since, --only structure passes); frozen open on the outline tool row; drc lvs ir levels pass
+top-fix1,sbe_engine,fix,6_final,0.0427,0.0,-0.0001,0,,92490.9,route_eco.tcl on a copy of top-clean2 from its routed database: clknet_leaf_2_core_clk split and 21 hold buffers (12 ps partition-edge margin); 43 touched and 1130 named nets routed again to 0 violations
+top-fix1-signoff,sbe_engine,fix,signoff,0.040973,0.0,0.002915,,,92490.9,--only slack clocks electrical routing equiv: all pass; hold +2.9 ps at FF; clock slew 33.2 ps at TT
+flat-fix1,sbe_engine,fix,flat,0.0086,0.0,-0.0007,,,92490.9,flat timing of top-fix1 and part-clean2: hold -0.7 ps at FF on g_port[3].data_held[38] (the stage read +24.8 ps there with both corners loaded)
+top-fix2,sbe_engine,fix,6_final,0.0433,0.0,0.0027,0,,92490.9,route_eco.tcl with 27 ps partition-edge margin: leaf split and 65 hold buffers at 53 endpoints; 120 touched and 1123 named nets routed again to 0 violations
+flat-fix2,sbe_engine,fix,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-fix2 and part-clean2: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges

@@ -72,8 +72,9 @@ Closed:
 - `make signoff` runs end to end from a fresh clone, with scan shift of
   every level and revision, the four-state reset check, the clock-port
   measurement and the target checks passing.
-- CI: 12 min 56 s (776.2 s) in a fresh clone of commit 39e7056 with an
-  empty HOME and the machine otherwise idle.
+- CI: 13 min 56 s (836.5 s) in a fresh clone of commit d5e56c8 with an
+  empty HOME, beside a sign-off run of 4 threads; 12 min 56 s (776.2 s) on
+  commit 39e7056 with the machine otherwise idle.
 
 Open (`signoff/pending`):
 - `sbe_engine`, base: hold at FF -0.084 ps on one scan input in
@@ -84,8 +85,10 @@ Open (`signoff/pending`):
   adds hold buffers. On a copy of top-clean2 (run top-fix1) sign-off's
   slack, clocks, electrical, routing and equivalence checks passed (hold
   +2.9 ps, clock slew 33.2 ps), and flat timing still missed by 0.7 ps, so
-  the partition-edge margin was raised (section Top fix of
-  `runs/clean_run2.rst`). The stage has not been through a clean run.
+  the partition-edge margin was raised to 27 ps. With it (run top-fix2),
+  flat timing passes in both modes (hold +2.9 ps at FF, +4.8 ps across
+  partition edges; section Top fix of `runs/clean_run2.rst`). The stage
+  has not been through a clean run.
 - `sbe_engine`, eco: the top's eco stage changes no cell, so its database
   equals the base's, and its sign-off carries the base's two misses.
   Sign-off's frozen check refuses an ODB start equal to the final layout,
