@@ -214,6 +214,21 @@ Flat timing of top-fix2 with part-clean2 passes in both modes::
     shift_slow  setup +636.2 ps, hold +17.8 ps: PASS
     shift_fast  hold +2.9 ps, hold across partition edges +4.8 ps: PASS
 
-Sign-off of top-fix2 as a whole was started with a copy of the top's
-configuration pointed at the fix variant; its result is in the section
-Top-fix2 sign-off below.
+The whole sign-off was then run on top-fix2, with a copy of the top's
+configuration (not committed) that names the fix variant's files and
+part-clean2's views, under the name ``sbe_engine-fixtest``::
+
+    PASS  slack        setup/func/SS +43.6 ps (u_part3/scan_out[0] to scan_out[0]); hold/func/FF +2.9 ps
+    PASS  clocks       slew/func/TT 33.3 ps (at most 60); 0 of 4734 pins over
+    PASS  electrical   worst slew 234.1 ps at TT
+    PASS  ir           drop/VDD 1.94 %, drop/VSS 2.18 % (at most 2.25)
+    PASS  drc          3 of 3
+    PASS  lvs          7 of 7
+    PASS  levels       sbe_partition: SIGNOFF PASS
+    ERROR record       runs/signoff.csv has no row for sbe_engine-fixtest
+    SIGNOFF FAIL sbe_engine-fixtest (not signed off): 29 passed; failed: record
+
+Every check of the design passes. The record check fails because the copy's
+name has no recorded figures, which a run of the committed configuration
+does not meet. This is a judgement of a copy on a hand-made variant, not a
+sign-off; the stage still has to pass in a clean ``make signoff``.

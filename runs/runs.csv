@@ -85,3 +85,4 @@ top-fix1-signoff,sbe_engine,fix,signoff,0.040973,0.0,0.002915,,,92490.9,--only s
 flat-fix1,sbe_engine,fix,flat,0.0086,0.0,-0.0007,,,92490.9,flat timing of top-fix1 and part-clean2: hold -0.7 ps at FF on g_port[3].data_held[38] (the stage read +24.8 ps there with both corners loaded)
 top-fix2,sbe_engine,fix,6_final,0.0433,0.0,0.0027,0,,92490.9,route_eco.tcl with 27 ps partition-edge margin: leaf split and 65 hold buffers at 53 endpoints; 120 touched and 1123 named nets routed again to 0 violations
 flat-fix2,sbe_engine,fix,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-fix2 and part-clean2: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
+top-fix2-signoff,sbe_engine,fix,signoff,0.043629,0.0,0.002915,,0,92490.9,whole sign-off on top-fix2 with an uncommitted copy of the config named sbe_engine-fixtest: 29 passed incl. slack clocks electrical ir drc lvs levels mutants; only record fails (no recorded row for the copy's name); not a sign-off

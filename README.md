@@ -87,8 +87,10 @@ Open (`signoff/pending`):
   +2.9 ps, clock slew 33.2 ps), and flat timing still missed by 0.7 ps, so
   the partition-edge margin was raised to 27 ps. With it (run top-fix2),
   flat timing passes in both modes (hold +2.9 ps at FF, +4.8 ps across
-  partition edges; section Top fix of `runs/clean_run2.rst`). The stage
-  has not been through a clean run.
+  partition edges), and a whole sign-off run on it passed every check of
+  the design (29 passed, with only the record check failing on the copy's
+  configuration name; section Top fix of `runs/clean_run2.rst`). The stage
+  has not been through a clean run, so the top is not signed off.
 - `sbe_engine`, eco: the top's eco stage changes no cell, so its database
   equals the base's, and its sign-off carries the base's two misses.
   Sign-off's frozen check refuses an ODB start equal to the final layout,
