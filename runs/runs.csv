@@ -86,3 +86,12 @@ flat-fix1,sbe_engine,fix,flat,0.0086,0.0,-0.0007,,,92490.9,flat timing of top-fi
 top-fix2,sbe_engine,fix,6_final,0.0433,0.0,0.0027,0,,92490.9,route_eco.tcl with 27 ps partition-edge margin: leaf split and 65 hold buffers at 53 endpoints; 120 touched and 1123 named nets routed again to 0 violations
 flat-fix2,sbe_engine,fix,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-fix2 and part-clean2: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
 top-fix2-signoff,sbe_engine,fix,signoff,0.043629,0.0,0.002915,,0,92490.9,whole sign-off on top-fix2 with an uncommitted copy of the config named sbe_engine-fixtest: 29 passed incl. slack clocks electrical ir drc lvs levels mutants; only record fails (no recorded row for the copy's name); not a sign-off
+part-clean4,sbe_partition,base,6_final,0.0039,0.0,0.0161,0,0,18398.8,clean run 4 (fresh clone of 39a22cc); same figures as part-clean2; 39691 cells; util 62.9 %
+part-clean4-signoff,sbe_partition,base,signoff,0.00395,0.0,0.010632,,0,18398.8,SIGNOFF PASS: 28 passed; clock slew 33.3 ps; data slew 228.1 ps; IR 0.41 %; 65.9 mW
+part-eco-clean4,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage on part-clean4: 224 added 66 removed 1 moved 1 resized; one route round of 1760 nets (272 touched and 1488 joined away from their access points) to 0 violations; no fallback
+part-eco-clean4-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,SIGNOFF PASS: 29 passed; eco_instances 225; nets_rerouted 1501
+top-clean4,sbe_engine,base,6_final,0.0433,0.0,0.0027,0,0,92490.9,clean run 4 on part-clean4 views; route_eco.tcl: leaf split and 65 hold buffers at 53 endpoints; 120 touched and 1123 named nets routed again to 0 violations; 28270 cells
+top-clean4-signoff,sbe_engine,base,signoff,0.043629,0.0,0.002915,,0,92490.9,SIGNOFF FAIL 27 passed: slack and clocks fail only on their pending rows (nothing fails under them: remove the row); every item of the design passes; hold +2.9 ps FF; clock slew 33.3 ps TT; IR 1.94 % VDD 2.18 % VSS; 292.6 mW
+flat-clean4,sbe_engine,base,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-clean4 and part-clean4: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
+top-eco-clean4,sbe_engine,eco,6_final,0.0433,0.0,0.0027,,,92490.9,top eco stage on part-eco-clean4 views: abstracts equal (431 shapes); no cell changed; database equals top-clean4's
+flat-eco-clean4,sbe_engine,eco,flat,0.0178,0.0,0.0029,,,92490.9,flat timing of top-eco-clean4 and part-eco-clean4: all four sessions pass; setup +17.8 ps at SS; hold +2.9 ps at FF and +5.1 ps across partition edges

@@ -3,38 +3,38 @@ sbe_engine-base,bench_rows_per_cycle,8
 sbe_engine-base,bench_steady_end_ns,76814.8
 sbe_engine-base,bench_steady_start_ns,25142.8
 sbe_engine-base,bench_step_cycles,541.99
-sbe_engine-base,cell_area_um2,3877.73
+sbe_engine-base,cell_area_um2,3882.73
 sbe_engine-base,core_area_um2,92490.9
 sbe_engine-base,die_area_um2,92490.9
 sbe_engine-base,excepted_endpoints,1008
 sbe_engine-base,exceptions,10
-sbe_engine-base,hold_slack_ns,-8.4e-05
+sbe_engine-base,hold_slack_ns,0.002915
 sbe_engine-base,max_delays_ns,0.943
 sbe_engine-base,period_ns,0.943
-sbe_engine-base,power_mw,292.556
-sbe_engine-base,setup_slack_ns,0.040843
+sbe_engine-base,power_mw,292.562
+sbe_engine-base,setup_slack_ns,0.043629
 sbe_engine-base,step_turnaround_cycles,29.99
 sbe_engine-base,synth_cells,19134
 sbe_engine-base,timed_endpoints,21126
-sbe_engine-base,wire_length_um,278137
+sbe_engine-base,wire_length_um,278121
 sbe_engine-eco,bench_rows_per_cycle,8
 sbe_engine-eco,bench_steady_end_ns,76814.8
 sbe_engine-eco,bench_steady_start_ns,25142.8
 sbe_engine-eco,bench_step_cycles,541.99
-sbe_engine-eco,cell_area_um2,3877.73
+sbe_engine-eco,cell_area_um2,3882.73
 sbe_engine-eco,core_area_um2,92490.9
 sbe_engine-eco,die_area_um2,92490.9
 sbe_engine-eco,excepted_endpoints,1008
 sbe_engine-eco,exceptions,10
-sbe_engine-eco,hold_slack_ns,-8.4e-05
+sbe_engine-eco,hold_slack_ns,0.002915
 sbe_engine-eco,max_delays_ns,0.943
 sbe_engine-eco,period_ns,0.943
-sbe_engine-eco,power_mw,292.613
-sbe_engine-eco,setup_slack_ns,0.040229
+sbe_engine-eco,power_mw,292.619
+sbe_engine-eco,setup_slack_ns,0.043015
 sbe_engine-eco,step_turnaround_cycles,29.99
 sbe_engine-eco,synth_cells,19134
 sbe_engine-eco,timed_endpoints,21142
-sbe_engine-eco,wire_length_um,278137
+sbe_engine-eco,wire_length_um,278121
 sbe_partition-base,bench_rows_per_cycle,8
 sbe_partition-base,bench_steady_end_ns,76814.8
 sbe_partition-base,bench_steady_start_ns,25142.8
