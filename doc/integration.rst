@@ -10,13 +10,13 @@ adds the partially inelastic wall of the engine specification, section Late
 change.
 
 Every figure below names the run that produced it. The pin, budget, clock
-and drop figures come from the second clean ``make signoff`` (partition run
-part-clean2, top run top-clean2, eco partition part-eco-clean2; record in
-``runs/clean_run2.rst``). Both partition revisions passed sign-off in that
-run. The top failed two items by less than a picosecond (hold at FF on one
-scan input, clock slew at TT on one register), so its figures are
-provisional. ``make handoff-files`` writes the pin and budget tables again
-from the current databases.
+and drop figures come from the fourth clean ``make signoff`` (partition run
+part-clean4, top run top-clean4, eco partition part-eco-clean4; record in
+``runs/clean_run4.rst``). Both partition revisions passed sign-off in that
+run, and every check of the base top's design passed. The eco top's
+sign-off is open on one item, the outline of its frozen check, whose
+'tool:' row is in ``signoff/pending``. ``make handoff-files`` writes the pin
+and budget tables again from the current databases.
 
 Deliverables
 ------------
@@ -69,17 +69,21 @@ present wherever they are read.
 ================ ================= ===================== =======================================================
 revision         level             run                   hand-off
 ================ ================= ===================== =======================================================
-base             ``sbe_partition`` part-route4           made
-base             ``sbe_engine``    top-base2-final       made, with models written on part-route4's partition views
-eco              ``sbe_partition`` part-eco1             not made; the eco stage must run again on part-route4
-eco              ``sbe_engine``    none                  not built; ``make handoff`` stops on its missing files
+base             ``sbe_partition`` part-clean4           made
+base             ``sbe_engine``    top-clean4            made, models written on part-clean4's partition views
+eco              ``sbe_partition`` part-eco-clean4       made
+eco              ``sbe_engine``    top-clean4            made, models written on part-eco-clean4's partition views
 ================ ================= ===================== =======================================================
 
-The base files were made with the level builds held back (``make -o``),
-because the RTL had changed for R16 since part-route4 and the top's
-partition views had changed with part-route4. A plain ``make handoff-base``
-would rebuild both levels first. No hand-off has been built from clean run
-2, whose top is not signed off.
+The hand-off of clean run 4 was made by ``make handoff FLOW_VARIANT=base
+PARTITION_VARIANT=base`` in that run's clone once its level builds had
+ended, so no level was built again. The eco top's database is the base
+top's (no cell changed), so both top revisions name run top-clean4; their
+models differ by the partition models that they were written on. The three
+SPEF files of each level differ only in their date line (compared on all
+four levels of clean run 4), and the base partition's fast model has the shorter
+clock-to-output (the partition's ``up_valid``: 439 ps at slow, 317 ps at
+typical and 248 ps at fast, at the smallest load and slew).
 
 Partition pins
 --------------
@@ -88,7 +92,7 @@ The partition's die is 142.992 x 129.6 um. All 382 signal pins lie on the
 north edge in M5, with their centres 0.048 um inside the edge, in seven
 groups from west to east. The bits of a bus ascend from west to east. The
 full list, with every pin's position, is ``handoff/sbe_partition.pins.csv``
-(part-clean2).
+(part-clean4).
 
 ===== ========================================================== ===== ========= ==================
 group ports                                                      pins  order     x (um)
@@ -110,7 +114,7 @@ edge faces south onto the spine, and every pin keeps its x position.
 The top's 383 signal pins lie on its west edge in M4, between y = 131.772 um
 and y = 186.780 um, in the order in which the I/O placer set them near their
 registers. They are listed from south to north in
-``handoff/sbe_engine.pins.csv`` (top-clean2).
+``handoff/sbe_engine.pins.csv`` (top-clean4).
 
 Port budgets
 ------------
@@ -133,7 +137,7 @@ is the amount by which the top's own shortest path may end before the mean
 clock arrival.
 
 The figures are from ``scripts/port_budgets.tcl`` (``make handoff-files``) on
-part-clean2 in the functional mode, at SS and FF with the flow's parasitics.
+part-clean4 in the functional mode, at SS and FF with the flow's parasitics.
 The table gives the worst bit of each port. The list of every bit, with the
 register at its inner end, is ``handoff/sbe_partition.budgets.csv``.
 
@@ -183,8 +187,8 @@ Clocks
 
 Only ``core_clk`` enters the partition, and scan shift runs on it at 10 ns.
 ``fab_clk`` stays in the top. The arrival of ``core_clk`` was measured by
-``make clock-ports`` in clean run 2, on part-clean2 and on top-clean2 with
-the top reading part-clean2's models.
+``make clock-ports`` in clean run 4, on part-clean4 and on top-clean4 with
+the top reading part-clean4's models.
 
 =========================================== ============= ============= =============
 figure                                      SS            TT            FF
@@ -196,13 +200,13 @@ partition alone, all registers, mean        290.2 ps      212.2 ps      169.5 ps
 model insertion, shortest                   188.4 ps      142.2 ps      115.4 ps
 model insertion, longest                    323.4 ps      243.5 ps      200.7 ps
 model insertion, middle                     255.9 ps      192.8 ps      158.1 ps
-top, arrival at ``u_part0/core_clk``        197.0 ps      152.1 ps      127.7 ps
-top, arrival at ``u_part1/core_clk``        187.8 ps      143.6 ps      120.0 ps
-top, arrival at ``u_part2/core_clk``        196.9 ps      152.0 ps      127.6 ps
-top, arrival at ``u_part3/core_clk``        187.7 ps      143.5 ps      119.9 ps
-top, own registers, mean                    440.4 ps      326.4 ps      264.0 ps
-partitions after the top's mean, least      3.2 ps        10.0 ps       13.9 ps
-partitions after the top's mean, most       12.5 ps       18.5 ps       21.8 ps
+top, arrival at ``u_part0/core_clk``        197.5 ps      152.4 ps      128.1 ps
+top, arrival at ``u_part1/core_clk``        187.9 ps      143.7 ps      120.0 ps
+top, arrival at ``u_part2/core_clk``        197.4 ps      152.3 ps      128.0 ps
+top, arrival at ``u_part3/core_clk``        187.7 ps      143.6 ps      119.9 ps
+top, own registers, mean                    440.5 ps      326.5 ps      264.1 ps
+partitions after the top's mean, least      3.1 ps        9.9 ps        13.8 ps
+partitions after the top's mean, most       12.9 ps       18.8 ps       22.0 ps
 =========================================== ============= ============= =============
 
 The partition alone is timed with a ``BUFx4_ASAP7_75t_R`` driving its clock
@@ -210,7 +214,7 @@ pin, while the model's insertion starts at the pin, which explains most of
 the 45 ps between the two means at SS. The top places the partition's
 registers at the pin arrival plus the middle of the model's insertion, and
 balances that against the mean of its own registers, so the partitions'
-registers arrive 3.2 to 12.5 ps after the top's mean at SS.
+registers arrive 3.1 to 12.9 ps after the top's mean at SS.
 
 Reset
 -----
@@ -268,8 +272,8 @@ and 2.25 % in the top.
 =========== ====== ================== ================ ===============
 level       limit  drop               share of limit   run
 =========== ====== ================== ================ ===============
-partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean2
-top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean2
+partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean4
+top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean4
 =========== ====== ================== ================ ===============
 
 The top's figure rests on the analysis's model of a partition: its whole
@@ -308,11 +312,11 @@ item                        base                                         eco
 partition RTL               frozen                                       frozen RTL with the patches of ``eco/``
 clamped momentum            0                                            ``-(y1 >>> k)``, ``k`` from ``cfg_word[15:14]``
 ``cfg_word[15:14]``         no load                                      two registers, ``u_update/wall_code_q``
-partition layout            part-clean2                                  a scripted edit of the routed base, at most 300 instances added or moved
+partition layout            part-clean4                                  a scripted edit of the routed base, at most 300 instances added or moved
 pins, outline, clock tree   as placed                                    kept from the base (sign-off's frozen check)
-state of the partition      SIGNOFF PASS (part-clean2)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean2)
+state of the partition      SIGNOFF PASS (part-clean4)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean4)
 top RTL                     unchanged                                    unchanged
-top layout                  top-clean2 (fails hold and clock slew)       the base's, no cell changed (top-eco-clean2)
+top layout                  top-clean4, every design check passes        the base's, no cell changed (top-eco-clean4)
 =========================== ============================================ =====================================================
 
 The revision is fixed by the partition layout that the top merges, and
@@ -329,9 +333,9 @@ The SRAM views are typical only, and the top is timed on the partition's
 models, so these figures are estimates:
 
 * the partition's and the top's sign-off slacks and every timing figure of
-  the top (part-clean2, part-eco-clean2, top-clean2),
+  the top (part-clean4, part-eco-clean4, top-clean4),
 * the top's clock arrivals and the partitions' offsets in the clocks table,
-  which rest on the partition's models (part-clean2's models on top-clean2),
+  which rest on the partition's models (part-clean4's models on top-clean4),
 * the Liberty models of both levels, which carry the SRAMs' typical delays
   at every corner,
 * both drop figures, which take every SRAM at an assumed power (2.5 mW a

@@ -757,7 +757,7 @@ script stops with 40,367 drivers without parasitics.
 ``scripts/compare_outline.tcl`` compares the die and core boxes of the eco
 top's final database with those of the base top's, in place of the outline
 item of the sign-off command's frozen check, which reads the base's DEF and
-takes its core box from the rows alone. On clean run 2 both boxes are
+takes its core box from the rows alone. On clean runs 2 and 4 both boxes are
 unchanged. Given the partition's database in place of the eco top's, the
 script fails with both boxes changed, and it stops on a missing database.
 

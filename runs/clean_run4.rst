@@ -139,4 +139,20 @@ only their header lines changed.
 Release runs
 ------------
 
-RELEASE
+After the run, commit daddeaa (this run's record, with the two stale rows
+and the flat-timing row taken out of ``signoff/pending``) was pulled into
+the clone, and ``signoff run --release`` was run on each configuration on
+the clean run's builds, the four side by side at 3 threads each, from 06:08
+to 07:19 UTC. The release bars compare the figures with ``runs/signoff.csv``
+and allow nothing open::
+
+    SIGNOFF PASS sbe_partition-base: 29 passed (record 18 of 18)
+    SIGNOFF PASS sbe_partition-eco: 30 passed (record 19 of 19; frozen 7 of 7, eco_instances 225)
+    SIGNOFF PASS sbe_engine-base: 30 passed (record 20 of 20; slack 36 of 36, clocks 16 of 16, drc, lvs, levels)
+    SIGNOFF FAIL sbe_engine-eco (not signed off): 30 passed; failed: frozen (the outline item, on its 'tool:' row)
+
+The base top's release run is the whole sign-off of the committed
+configuration on clean run 4's top: hold +2.9 ps at FF, setup +43.6 ps at
+SS, clock slew 33.3 ps at TT, drop 2.18 % (VSS), 292.6 mW. The eco top's
+release run fails only the item that its sign-off holds open, since a
+release allows no open row.

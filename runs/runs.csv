@@ -95,3 +95,7 @@ top-clean4-signoff,sbe_engine,base,signoff,0.043629,0.0,0.002915,,0,92490.9,SIGN
 flat-clean4,sbe_engine,base,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-clean4 and part-clean4: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
 top-eco-clean4,sbe_engine,eco,6_final,0.0433,0.0,0.0027,,,92490.9,top eco stage on part-eco-clean4 views: abstracts equal (431 shapes); no cell changed; database equals top-clean4's
 flat-eco-clean4,sbe_engine,eco,flat,0.0178,0.0,0.0029,,,92490.9,flat timing of top-eco-clean4 and part-eco-clean4: all four sessions pass; setup +17.8 ps at SS; hold +2.9 ps at FF and +5.1 ps across partition edges
+part-clean4-release,sbe_partition,base,release,0.00395,0.0,0.010632,,0,18398.8,signoff run --release on daddeaa with clean run 4's builds: SIGNOFF PASS 29 passed; record 18 of 18
+part-eco-clean4-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398.8,signoff run --release on daddeaa with clean run 4's builds: SIGNOFF PASS 30 passed; record 19 of 19; eco_instances 225
+top-clean4-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on daddeaa with clean run 4's builds and no sbe_engine pending rows: SIGNOFF PASS 30 passed; record 20 of 20; clock slew 33.3 ps; IR 2.18 % VSS; 292.6 mW
+top-eco-clean4-release,sbe_engine,eco,release,0.043015,0.0,0.002915,,0,92490.9,signoff run --release on daddeaa: SIGNOFF FAIL 30 passed; failed: frozen (outline tool row; a release allows no open row)
