@@ -93,9 +93,10 @@ Closed:
   `sbe_engine` eco on the 'tool:' row below.
 - Hand-off views of both revisions and both levels built from clean run 4
   (`make handoff`; `doc/integration.rst`, section Deliverables).
-- CI: 13 min 56 s (836.5 s) in a fresh clone of commit d5e56c8 with an
-  empty HOME, beside a sign-off run of 4 threads; 12 min 56 s (776.2 s) on
-  commit 39e7056 with the machine otherwise idle.
+- CI: 10 min 35 s (635 s) on the release commit (tag `v1.0`) in a fresh
+  clone with an empty HOME and the machine otherwise idle; 13 min 56 s
+  (836.5 s) in a fresh clone of commit d5e56c8 beside a sign-off run of 4
+  threads.
 
 Open (`signoff/pending`):
 - `sbe_engine`, eco revision: SIGNOFF OPEN with 29 checks passed. The
