@@ -29,6 +29,10 @@ ci-function-partition:
 ci-own:
 	python3 scripts/xprop_check.py
 	python3 tb/run_probes.py --jobs 1 --work build/ci/probes
+	python3 tests/gen_part_cases.py --check
+	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench
+	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench_mutant --patch tests/cases/mutant_wall_compare.patch --expect-fail
+	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench_negative --patch tests/cases/mutant_wall_compare_negative.patch --expect-fail
 
 ci-flow: $(CI_PARTITION_DB)
 	$(MAKE) --no-print-directory sbe_partition-check-floorplan CHECK_DB=$(CI_PARTITION_DB)

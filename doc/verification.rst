@@ -661,6 +661,102 @@ run).
 Each of these needs stimulus that the interface reference rules out, or
 shows only in output timing that it leaves free, so no survivor is left open.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+The wall compare that picks the initial low byte is tested where the top's
+fill cannot reach it, on ``sbe_partition`` alone. ``tb/sbe_part_tb.sv``
+instantiates the partition with the files of its design description and the
+macro models in ``sim/``, and drives its ports as the interface reference
+allows (section Partition protocol), in the place of partition 1.
+``tests/gen_part_cases.py`` computes the stimulus and every expected return
+with the reference model and writes them to ``tests/cases/part_walls.mem``,
+one record a line, which the bench reads with ``$readmemh``. The file does
+not end in ``.hex`` because ``tests/gen_cases.py --check`` fails on a case
+file that it does not write. ``--check`` recomputes the file and fails if it
+differs, and ``--notes`` prints the pass patterns and where a missed wall
+first shows.
+
+The file holds three runs. A run starts with a core reset of 16 cycles, with
+random requests in its middle, then the 1,024 coupling writes and the passes.
+The third run has no reset before it, so its initial pass must set the slot
+pointers by itself. The decisions are forced, and in the patterns below ``I``
+is the initial pass, ``R`` a restore pass and ``a`` and ``x`` a normal pass
+that is accepted or rejected.
+
+=== ============================== ========= ================================================ ================
+run couplings                      mode      initial high bytes of the row groups             passes
+=== ============================== ========= ================================================ ================
+0   random, symmetric, density 0.5 ballistic +64 in group 0, -64 in 1, alternating in 2 and 3 ``IxRaxRxRaxRa``
+1   random, asymmetric with        discrete  -64 in group 2, +64 in 5, alternating in 6       ``IxRxRaax``
+    diagonal, density 0.3
+2   random, symmetric, density 0.1 ballistic -64 in group 7, +64 in 5, alternating in 4 and 6 ``IxRaxR``
+=== ============================== ========= ================================================ ================
+
+Every spin position of the partition, spin 15 included, starts at both walls
+in each run. The other row groups hold ordinary values, one of them -63, 63,
+-1, 0, 1, -2, 62 and -62, and in the rest about a quarter of the spins start
+at a wall. The model steps all 512 spins, so the other column groups carry
+what a top would broadcast, and bank 3 starts from random bytes. The restore
+after the first reject of each run reads the initial state, and every pass
+that writes slot 2 sends low-byte transfers. The gaps before ``st_valid``,
+before the first broadcast and before ``dc_valid`` are 1 to 30 cycles, about
+half of them the minimum of one cycle, so most passes start before the
+previous pass's row group 7 has returned. Fields without their valid, and
+``dn_`` between broadcasts, carry random values (``dn_kind`` is 1 there, as
+the top drives it).
+
+The bench compares every transfer (``up_low``, ``up_group`` and ``up_data``)
+and every energy term with the model, bit for bit and in order. At the first
+difference it prints ``BENCH FAIL`` with the transfer, both values and the
+number of transfers and energy terms matched before it, and stops with a
+non-zero exit. It also fails on a return with none due, on transfers less
+than four cycles apart, on a low-byte transfer that does not lead its
+position transfer by exactly four cycles, on row group 7's position transfer
+more than 24 cycles after the last broadcast, on a return during reset, on a
+missing energy term and on counts that differ from the file's header. The
+generator fails unless, for every spin position and both walls, a partition
+that takes the centre rule at that wall changes some transfer or energy term
+under the same broadcasts.
+
+``tb/run_part_bench.py`` copies ``rtl/`` into its work folder (``--work``),
+applies ``--patch`` to the copy if one is given, builds the bench with
+Verilator (``--binary --timing``, ``--jobs`` threads) and runs it from the
+project root. It fails on a missing tool or file, a patch that does not apply
+or changes nothing, a failed build, a time-out, a line that it cannot parse
+and a last line other than ``BENCH PASS``. With ``--expect-fail`` it passes
+only when the bench reports a failure of the design. The mutants are
+``tests/cases/mutant_wall_compare.patch`` (spin 15 compares with 0xC0 in
+place of +64) and ``tests/cases/mutant_wall_compare_negative.patch`` (spin 15
+compares with 0x40 in place of -64).
+
+The current RTL passes. The bench matches 280 transfers, 72 of them low-byte
+transfers, and 26 energy terms over 26 passes in 17,124 core cycles. Counted
+between the cycles in which each is at the pins, row group 7's position
+transfer came at most 23 cycles after the last broadcast and the energy term
+at most 7, and in 18 passes row group 7 returned after the next
+``st_valid``. The engine specification gives 22 and 6 cycles for these
+two (section Pass loop budget). The one cycle between the two counts has not
+been traced, and both figures are within the interface's limit of 24 cycles.
+A run takes about 10 s with two threads, of which 9 to 10 s is
+the build and 0.1 s the simulation.
+
+=============================== ============================================================================
+RTL                             first failure
+=============================== ============================================================================
+spin 15 compares +64 with 0xC0  ``pass 1 row group 0 low-byte transfer data 34edfe7ca658628b4b4b0df223c82ff2,
+                                model cbedfe7ca658628b4b4b0df223c82ff2``, after 8 transfers and 1 energy term
+spin 15 compares -64 with 0x40  ``pass 0 row group 1 position transfer data c3c2c0c4c4c4c1c5c5c5c3c3c2c6c3c3,
+                                model c2c2c0c4c4c4c1c5c5c5c3c3c2c6c3c3``, after 1 transfer
+=============================== ============================================================================
+
+Both failures are in byte 15, spin 15 of the row group, and fall where the
+generator's notes place them. The first mutant starts spin 15 of row group 0
+at 16,512 in place of 16,384, and the initial pass steps it inside the wall,
+so its low byte reaches slot 1 and the next pass's low-byte transfer. The
+survivor therefore shows at the partition's ports, and only the top's
+initial fill keeps it from the engine's ports.
+
 Not covered
 -----------
 

@@ -85,6 +85,13 @@ Closed:
   `signoff run --release` on the committed configuration and the clean
   run's builds: SIGNOFF PASS, 30 passed.
 - Flat timing of both revisions in both modes at SS and FF passes.
+- The partition mutant that the engine's bench cannot reach (spin 15's
+  initial low byte at the + wall) fails the partition testbench
+  (`tb/sbe_part_tb.sv`), which drives `sbe_partition` alone with high
+  bytes at both walls that the top's initial fill never sends, and
+  compares every transfer and energy term with the model. CI runs it on
+  the RTL and on both wall-compare mutants (doc/verification.rst,
+  section Partition testbench).
 - `make signoff` runs end to end from a fresh clone, with scan shift of
   every level and revision, the four-state reset check, the clock-port
   measurement and the target checks passing.
@@ -109,10 +116,6 @@ Open (`signoff/pending`):
   compares die and core of the two databases in its place and finds them
   unchanged. Because of this row the eco top is not signed off and its
   release run cannot pass.
-- A partition mutant (spin 15's initial low byte at the + wall) survives,
-  because no stimulus that the interface allows reaches it at the engine's
-  ports (doc/verification.rst, survivors). A partition-level bench that
-  drives high bytes the engine never sends has not been written.
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`).
 
@@ -130,7 +133,8 @@ KLayout and Python 3 with numpy and pytest.
 This runs, side by side, the model tests, the sign-off command's lock, design, bench,
 mutant and coverage checks on both levels, the partition's flow through
 global placement with the floorplan check, the early sign-off run of each
-level and the four-state reset check. `make signoff` rebuilds every level
+level, the four-state reset check and the partition testbench with its
+two mutants. `make signoff` rebuilds every level
 from a clean checkout and runs the whole sign-off (about 3 h 15 min on this
 machine in clean run 4), and `make handoff FLOW_VARIANT=base
 PARTITION_VARIANT=base` then collects the hand-off views of both revisions
