@@ -295,7 +295,9 @@ clock-ports: scripts/clock_ports.tcl
 # sign-off runs and the own checks follow. Each step waits only for the
 # builds that it reads, so independent steps run side by side under
 # make -j (SIGNOFF_JOBS). A step whose inputs failed does not run and counts
-# as failed. The rule fails after the summary if any step did not pass.
+# as failed. A sign-off run that exits with SIGNOFF OPEN (all that failed is
+# on the pending list) counts as open, which the summary lists apart. The
+# rule fails after the summary if any step failed or did not run.
 SIGNOFF_STEPS := partition-build partition-eco-build engine-build engine-eco-build \
   partition-signoff partition-eco-signoff engine-signoff engine-eco-signoff \
   check-targets check-targets-eco scan-partition scan-partition-eco scan-engine scan-engine-eco \
@@ -310,22 +312,25 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_VARIANTS := FLOW_VARIANT=base PARTITION_VARIANT=base
 SIGNOFF_ECO_VARIANTS := FLOW_VARIANT=eco PARTITION_VARIANT=eco
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-run-,$(SIGNOFF_STEPS))
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "$$step: $$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo 'not run')"; \
 	done | tee $(SIGNOFF_LOGS)/summary.txt; \
-	failed=$$(grep -v ': pass$$' $(SIGNOFF_LOGS)/summary.txt | cut -d: -f1 | tr '\n' ' '); \
-	echo "sign-off: $(words $(SIGNOFF_STEPS)) steps, failed or not run: $${failed:-none} (logs in $(SIGNOFF_LOGS))"; \
+	failed=$$(grep -v -e ': pass$$' -e ': open$$' $(SIGNOFF_LOGS)/summary.txt | cut -d: -f1 | paste -sd ' ' -); \
+	open=$$(grep ': open$$' $(SIGNOFF_LOGS)/summary.txt | cut -d: -f1 | paste -sd ' ' -); \
+	echo "sign-off: $(words $(SIGNOFF_STEPS)) steps, failed or not run: $${failed:-none}, open: $${open:-none} (logs in $(SIGNOFF_LOGS))"; \
 	[ -z "$$failed" ]
 
 $(addprefix signoff-,$(SIGNOFF_STEPS)): signoff-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "== $* started $$(date -u +%H:%M)"
-	@if $(MAKE) --no-print-directory signoff-run-$* > $(SIGNOFF_LOGS)/$*.log 2>&1; \
-	then echo pass > $(SIGNOFF_LOGS)/$*.status; echo "== $* passed $$(date -u +%H:%M)"; \
+	@if $(MAKE) --no-print-directory signoff-run-$* > $(SIGNOFF_LOGS)/$*.log 2>&1; then \
+	  if grep -q '^SIGNOFF OPEN' $(SIGNOFF_LOGS)/$*.log; \
+	  then echo open > $(SIGNOFF_LOGS)/$*.status; echo "== $* open $$(date -u +%H:%M)"; \
+	  else echo pass > $(SIGNOFF_LOGS)/$*.status; echo "== $* passed $$(date -u +%H:%M)"; fi; \
 	else echo fail > $(SIGNOFF_LOGS)/$*.status; echo "== $* failed $$(date -u +%H:%M)"; exit 1; fi
 
 # what each step waits for
