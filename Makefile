@@ -413,13 +413,23 @@ signoff-run-clock-ports:
 
 # The eco revision's RTL and testbench are copies of the frozen ones with the
 # patches of eco/ applied. A hunk that does not apply exactly stops the build.
+# As in the level flows, each eco step reads its own files through a stamp
+# of their sums, so a new checkout or a new testbench file reruns nothing.
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_STAMPS := $(CURDIR)/build/sbe_partition/eco/stamps
+TOP_ECO_STAMPS := $(CURDIR)/build/sbe_engine/eco/stamps
+ECO_STAMP_FILES := $(addprefix $(ECO_STAMPS)/,src.sha 1_synth.sha eco_cone.sha eco_edit.sha 6_1_fill.sha 6_final.sha views.sha) \
+  $(addprefix $(TOP_ECO_STAMPS)/,6_1_fill.sha 6_final.sha views.sha outline.sha)
+
+$(ECO_STAMP_FILES): FORCE
+	+@$(call write_stamp,$@,$(filter-out FORCE,$^))
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_SRC)/patches.txt
 
-$(ECO_SRC)/patches.txt: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
+$(ECO_STAMPS)/src.sha: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
+$(ECO_SRC)/patches.txt: $(ECO_STAMPS)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -477,12 +487,17 @@ sbe_partition-eco: $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/views/sbe_partition.le
   $(foreach corner,slow typical fast,$(ECO_WORK)/views/sbe_partition_$(corner).lib)
 sbe_partition-eco-synth: $(ECO_RESULTS)/1_synth.v
 
-$(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/patches.txt $(sbe_partition_SDC) flow/sbe_partition/config.mk flow/common/asap7.mk
+$(ECO_RTL): $(ECO_SRC)/patches.txt
+	@test -e $@
+
+$(ECO_STAMPS)/1_synth.sha: $(ECO_RTL) $(sbe_partition_SDC) flow/sbe_partition/config.mk flow/common/asap7.mk
+$(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/1_synth.sha
 	@mkdir -p $(ECO_WORK)
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
 	cp $(ECO_RESULTS)/1_2_yosys.v $@
 
-$(ECO_WORK)/objects/eco_cone.blif: $(ECO_RESULTS)/1_synth.v flow/sbe_partition/eco_cone.tcl
+$(ECO_STAMPS)/eco_cone.sha: flow/sbe_partition/eco_cone.tcl
+$(ECO_WORK)/objects/eco_cone.blif: $(ECO_RESULTS)/1_synth.v $(ECO_STAMPS)/eco_cone.sha
 	$(ECO_ORFS) run-yosys RUN_YOSYS_ARGS='-c $(CURDIR)/flow/sbe_partition/eco_cone.tcl' 2>&1 | tee $(ECO_WORK)/logs/eco_cone.log
 
 # The edit starts from a copy of the routed base revision, so that a later
@@ -503,8 +518,8 @@ $(ECO_START)/6_final.odb: $(ECO_START)/base.sha256
 
 # The edit is written as the fill stage, and the flow's final report then
 # writes the netlist, parasitics and reports as for the base revision.
-$(ECO_WORK)/objects/eco_edit.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/eco_cone.blif \
-  flow/sbe_partition/eco.tcl flow/sbe_partition/eco_procs.tcl
+$(ECO_STAMPS)/eco_edit.sha: flow/sbe_partition/eco.tcl flow/sbe_partition/eco_procs.tcl
+$(ECO_WORK)/objects/eco_edit.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/eco_cone.blif $(ECO_STAMPS)/eco_edit.sha
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco ECO_STEP=edit
 
 # Detailed routing can stop with DRT-1231 on a pin of an untouched net far
@@ -519,7 +534,8 @@ $(ECO_WORK)/objects/eco_edit.odb: $(ECO_START)/6_final.odb $(ECO_WORK)/objects/e
 ECO_ROUTE_ROUNDS ?= 2
 ECO_REROUTE_ALL ?= 0
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb flow/sbe_partition/eco_access_risk.py
+$(ECO_STAMPS)/6_1_fill.sha: flow/sbe_partition/eco_access_risk.py
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb $(ECO_STAMPS)/6_1_fill.sha
 	rm -f $(ECO_WORK)/logs/eco_route_*.log
 	rounds=$$([ $(ECO_REROUTE_ALL) = 1 ] && echo 0 || echo $(ECO_ROUTE_ROUNDS)); \
 	for round in $$(seq $$rounds); do \
@@ -532,18 +548,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/objects/eco_edit.odb flow/sbe_partition
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_partition/eco.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
 	  ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=1
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/sbe_partition/final_report.tcl
+$(ECO_STAMPS)/6_final.sha: flow/sbe_partition/final_report.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_STAMPS)/6_final.sha
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-$(ECO_WORK)/views/sbe_partition.lef: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
+$(ECO_STAMPS)/views.sha: flow/common/views.tcl
+$(ECO_WORK)/views/sbe_partition.lef: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/views.sha
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEWS_DIR=$(ECO_WORK)/views
 
-$(ECO_WORK)/views/sbe_partition_%.lib: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
+$(ECO_WORK)/views/sbe_partition_%.lib: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/views.sha
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* VIEW=$* CORNERS=$* VIEWS_DIR=$(ECO_WORK)/views
 
@@ -584,7 +602,8 @@ sbe_engine-eco: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_WORK)/reports/outline.r
 
 # die and core of the eco top against the base's start database, in place of
 # the outline item of sign-off's frozen check (signoff/pending)
-$(TOP_ECO_WORK)/reports/outline.rpt: $(TOP_ECO_RESULTS)/6_final.odb scripts/compare_outline.tcl
+$(TOP_ECO_STAMPS)/outline.sha: scripts/compare_outline.tcl
+$(TOP_ECO_WORK)/reports/outline.rpt: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_STAMPS)/outline.sha
 	OUTLINE_START=$(TOP_ECO_START)/6_final.odb OUTLINE_FINAL=$(TOP_ECO_RESULTS)/6_final.odb OUTLINE_REPORT=$@.new \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/compare_outline.tcl
 	mv $@.new $@
@@ -603,25 +622,27 @@ $(TOP_ECO_START)/6_final.odb: $(TOP_ECO_START)/base.sha256
 	cp $(addprefix $(TOP_ECO_BASE)/,$(TOP_ECO_START_FILES)) $(TOP_ECO_START)/
 	cd $(TOP_ECO_START) && sha256sum --check --strict base.sha256
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_START)/6_final.odb flow/sbe_engine/eco.tcl \
+$(TOP_ECO_STAMPS)/6_1_fill.sha: flow/sbe_engine/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_START)/6_final.odb $(TOP_ECO_STAMPS)/6_1_fill.sha \
   $(TOP_ECO_VIEWS)/sbe_partition.lef $(foreach corner,slow fast,$(TOP_ECO_VIEWS)/sbe_partition_$(corner).lib)
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)/logs
 	cp $(TOP_ECO_START)/1_synth.v $(TOP_ECO_RESULTS)/1_synth.v
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_engine/eco.tcl RUN_LOG_NAME_STEM=eco
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb \
-  flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
+$(TOP_ECO_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_STAMPS)/6_final.sha
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	$(TOP_ECO_ORFS) do-gds
 
-$(TOP_ECO_WORK)/views/sbe_engine.lef: $(TOP_ECO_RESULTS)/6_final.odb flow/common/views.tcl
+$(TOP_ECO_STAMPS)/views.sha: flow/common/views.tcl
+$(TOP_ECO_WORK)/views/sbe_engine.lef: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_STAMPS)/views.sha
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEWS_DIR=$(TOP_ECO_WORK)/views
 
-$(TOP_ECO_WORK)/views/sbe_engine_%.lib: $(TOP_ECO_RESULTS)/6_final.odb flow/common/views.tcl
+$(TOP_ECO_WORK)/views/sbe_engine_%.lib: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_STAMPS)/views.sha
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* VIEW=$* CORNERS=$* VIEWS_DIR=$(TOP_ECO_WORK)/views
 include handoff.mk
