@@ -10,11 +10,11 @@ adds the partially inelastic wall of the engine specification, section Late
 change.
 
 Every figure below names the run that produced it. The pin, budget, clock
-and drop figures come from the fourth clean ``make signoff`` (partition run
-part-clean4, top run top-clean4, eco partition part-eco-clean4; record in
-``runs/clean_run4.rst``). Both partition revisions passed sign-off in that
-run, and every check of the base top's design passed. The eco top's
-sign-off is open on one item, the outline of its frozen check, whose
+and drop figures come from the fifth clean ``make signoff`` (partition run
+part-clean5, top run top-clean5, eco partition part-eco-clean5; record in
+``runs/clean_run5.rst``), whose figures equal those of clean run 4. Both
+partition revisions and the base top passed sign-off in that run. The eco
+top's sign-off is open on one item, the outline of its frozen check, whose
 'tool:' row is in ``signoff/pending``. ``make handoff-files`` writes the pin
 and budget tables again from the current databases.
 
@@ -69,19 +69,22 @@ present wherever they are read.
 ================ ================= ===================== =======================================================
 revision         level             run                   hand-off
 ================ ================= ===================== =======================================================
-base             ``sbe_partition`` part-clean4           made
-base             ``sbe_engine``    top-clean4            made, models written on part-clean4's partition views
-eco              ``sbe_partition`` part-eco-clean4       made
-eco              ``sbe_engine``    top-clean4            made, models written on part-eco-clean4's partition views
+base             ``sbe_partition`` part-clean5           made
+base             ``sbe_engine``    top-clean5            made, models written on part-clean5's partition views
+eco              ``sbe_partition`` part-eco-clean5       made
+eco              ``sbe_engine``    top-clean5            made, models written on part-eco-clean5's partition views
 ================ ================= ===================== =======================================================
 
-The hand-off of clean run 4 was made by ``make handoff FLOW_VARIANT=base
-PARTITION_VARIANT=base`` in that run's clone once its level builds had
-ended, so no level was built again. The eco top's database is the base
-top's (no cell changed), so both top revisions name run top-clean4; their
+The hand-off of clean run 5 was made by ``make handoff FLOW_VARIANT=base
+PARTITION_VARIANT=base`` in that run's clone after its release runs. The
+eco steps of both levels ran again first, because new testbench files had
+put them out of date before the eco steps were stamped by content
+(``runs/clean_run5.rst``), and they gave the same databases as the run
+(sha256 c62f4e523e37 and 4b963818171d). The eco top's database is the base
+top's (no cell changed), so both top revisions name run top-clean5; their
 models differ by the partition models that they were written on. The three
 SPEF files of each level differ only in their date line (compared on all
-four levels of clean run 4), and the base partition's fast model has the shorter
+four levels of clean run 5), and the base partition's fast model has the shorter
 clock-to-output (the partition's ``up_valid``: 439 ps at slow, 317 ps at
 typical and 248 ps at fast, at the smallest load and slew).
 
@@ -92,7 +95,7 @@ The partition's die is 142.992 x 129.6 um. All 382 signal pins lie on the
 north edge in M5, with their centres 0.048 um inside the edge, in seven
 groups from west to east. The bits of a bus ascend from west to east. The
 full list, with every pin's position, is ``handoff/sbe_partition.pins.csv``
-(part-clean4).
+(part-clean5).
 
 ===== ========================================================== ===== ========= ==================
 group ports                                                      pins  order     x (um)
@@ -114,7 +117,7 @@ edge faces south onto the spine, and every pin keeps its x position.
 The top's 383 signal pins lie on its west edge in M4, between y = 131.772 um
 and y = 186.780 um, in the order in which the I/O placer set them near their
 registers. They are listed from south to north in
-``handoff/sbe_engine.pins.csv`` (top-clean4).
+``handoff/sbe_engine.pins.csv`` (top-clean5).
 
 Port budgets
 ------------
@@ -137,7 +140,7 @@ is the amount by which the top's own shortest path may end before the mean
 clock arrival.
 
 The figures are from ``scripts/port_budgets.tcl`` (``make handoff-files``) on
-part-clean4 in the functional mode, at SS and FF with the flow's parasitics.
+part-clean5 in the functional mode, at SS and FF with the flow's parasitics.
 The table gives the worst bit of each port. The list of every bit, with the
 register at its inner end, is ``handoff/sbe_partition.budgets.csv``.
 
@@ -187,8 +190,8 @@ Clocks
 
 Only ``core_clk`` enters the partition, and scan shift runs on it at 10 ns.
 ``fab_clk`` stays in the top. The arrival of ``core_clk`` was measured by
-``make clock-ports`` in clean run 4, on part-clean4 and on top-clean4 with
-the top reading part-clean4's models.
+``make clock-ports`` in clean run 5, on part-clean5 and on top-clean5 with
+the top reading part-clean5's models.
 
 =========================================== ============= ============= =============
 figure                                      SS            TT            FF
@@ -272,8 +275,8 @@ and 2.25 % in the top.
 =========== ====== ================== ================ ===============
 level       limit  drop               share of limit   run
 =========== ====== ================== ================ ===============
-partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean4
-top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean4
+partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean5
+top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean5
 =========== ====== ================== ================ ===============
 
 The top's figure rests on the analysis's model of a partition: its whole
@@ -312,11 +315,11 @@ item                        base                                         eco
 partition RTL               frozen                                       frozen RTL with the patches of ``eco/``
 clamped momentum            0                                            ``-(y1 >>> k)``, ``k`` from ``cfg_word[15:14]``
 ``cfg_word[15:14]``         no load                                      two registers, ``u_update/wall_code_q``
-partition layout            part-clean4                                  a scripted edit of the routed base, at most 300 instances added or moved
+partition layout            part-clean5                                  a scripted edit of the routed base, at most 300 instances added or moved
 pins, outline, clock tree   as placed                                    kept from the base (sign-off's frozen check)
-state of the partition      SIGNOFF PASS (part-clean4)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean4)
+state of the partition      SIGNOFF PASS (part-clean5)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean5)
 top RTL                     unchanged                                    unchanged
-top layout                  top-clean4, every design check passes        the base's, no cell changed (top-eco-clean4)
+top layout                  top-clean5, SIGNOFF PASS                     the base's, no cell changed (top-eco-clean5)
 =========================== ============================================ =====================================================
 
 The revision is fixed by the partition layout that the top merges, and
@@ -333,9 +336,9 @@ The SRAM views are typical only, and the top is timed on the partition's
 models, so these figures are estimates:
 
 * the partition's and the top's sign-off slacks and every timing figure of
-  the top (part-clean4, part-eco-clean4, top-clean4),
+  the top (part-clean5, part-eco-clean5, top-clean5),
 * the top's clock arrivals and the partitions' offsets in the clocks table,
-  which rest on the partition's models (part-clean4's models on top-clean4),
+  which rest on the partition's models (part-clean5's models on top-clean5),
 * the Liberty models of both levels, which carry the SRAMs' typical delays
   at every corner,
 * both drop figures, which take every SRAM at an assumed power (2.5 mW a

@@ -79,7 +79,7 @@ part-eco-clean2,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage
 part-eco-clean2-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,first run in make signoff: frozen fails on place4404 (sized up by the repair and moved); run again by hand with it excepted: SIGNOFF PASS 29 passed; eco_instances 225; nets_rerouted 1501
 top-eco-clean2,sbe_engine,eco,6_final,0.0421,0.0,-0.0001,,,92490.9,top eco stage on part-eco-clean2 views: abstracts equal; wall code pins setup >= +415.4 ps and hold >= +132.3 ps; partition-pin paths hold >= +10.7 ps; no cell changed; database equals top-clean2's
 flat-eco-clean2,sbe_engine,eco,flat,0.0178,0.0,-0.0004,,,92490.9,flat timing of top-eco-clean2 and part-eco-clean2 (by hand): setup +17.8 ps at SS; hold -0.4 ps at FF on a partition-edge capture and -0.08 ps on the base's scan input
-top-eco-clean2-signoff,sbe_engine,eco,signoff,0.040843,0.0,-0.000084,,0,92490.9,by hand: SIGNOFF FAIL 26 passed; slack and clocks (the base's misses); structure (ahb_htrans[0] not listed in the eco config; listed since, --only structure passes); frozen open on the outline tool row; drc lvs ir levels pass
+top-eco-clean2-signoff,sbe_engine,eco,signoff,0.040843,0.0,-0.000084,,0,92490.9,by hand: SIGNOFF FAIL 26 passed; slack and clocks (the base's misses); structure (ahb_htrans[0] not listed in the eco config; listed since; --only structure passes); frozen open on the outline tool row; drc lvs ir levels pass
 top-fix1,sbe_engine,fix,6_final,0.0427,0.0,-0.0001,0,,92490.9,route_eco.tcl on a copy of top-clean2 from its routed database: clknet_leaf_2_core_clk split and 21 hold buffers (12 ps partition-edge margin); 43 touched and 1130 named nets routed again to 0 violations
 top-fix1-signoff,sbe_engine,fix,signoff,0.040973,0.0,0.002915,,,92490.9,--only slack clocks electrical routing equiv: all pass; hold +2.9 ps at FF; clock slew 33.2 ps at TT
 flat-fix1,sbe_engine,fix,flat,0.0086,0.0,-0.0007,,,92490.9,flat timing of top-fix1 and part-clean2: hold -0.7 ps at FF on g_port[3].data_held[38] (the stage read +24.8 ps there with both corners loaded)
@@ -99,3 +99,18 @@ part-clean4-release,sbe_partition,base,release,0.00395,0.0,0.010632,,0,18398.8,s
 part-eco-clean4-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398.8,signoff run --release on daddeaa with clean run 4's builds: SIGNOFF PASS 30 passed; record 19 of 19; eco_instances 225
 top-clean4-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on daddeaa with clean run 4's builds and no sbe_engine pending rows: SIGNOFF PASS 30 passed; record 20 of 20; clock slew 33.3 ps; IR 2.18 % VSS; 292.6 mW
 top-eco-clean4-release,sbe_engine,eco,release,0.043015,0.0,0.002915,,0,92490.9,signoff run --release on daddeaa: SIGNOFF FAIL 30 passed; failed: frozen (outline tool row; a release allows no open row)
+part-clean5,sbe_partition,base,6_final,0.0039,0.0,0.0161,0,0,18398.8,clean run 5 (fresh clone of a029b37); database equals part-clean4's (sha256 bef13c45d473); 39691 cells; util 62.9 %
+part-clean5-signoff,sbe_partition,base,signoff,0.00395,0.0,0.010632,,0,18398.8,SIGNOFF PASS: 28 passed; clock slew 33.3 ps; data slew 228.1 ps; IR 0.41 %; 65.9 mW
+part-eco-clean5,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage on part-clean5: 224 added 66 removed 1 moved; one route round of 1760 nets to 0 violations; database equals part-eco-clean4's (c62f4e523e37)
+part-eco-clean5-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,SIGNOFF PASS: 29 passed; eco_instances 225; nets_rerouted 1501
+top-clean5,sbe_engine,base,6_final,0.0433,0.0,0.0027,0,0,92490.9,clean run 5 on part-clean5 views; route_eco.tcl: leaf split and 65 hold buffers at 53 endpoints; 0 violations; DEF and netlist equal top-clean4's; database sha256 4b963818171d
+top-clean5-signoff,sbe_engine,base,signoff,0.043629,0.0,0.002915,,0,92490.9,SIGNOFF PASS: 29 passed with no pending row; hold +2.9 ps FF; setup +43.6 ps SS; clock slew 33.3 ps TT; IR 1.94 % VDD 2.18 % VSS; 292.6 mW
+flat-clean5,sbe_engine,base,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-clean5 and part-clean5: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
+top-eco-clean5,sbe_engine,eco,6_final,0.0433,0.0,0.0027,,,92490.9,top eco stage on part-eco-clean5 views: no cell changed; database equals top-clean5's
+top-eco-clean5-signoff,sbe_engine,eco,signoff,0.043015,0.0,0.002915,,0,92490.9,SIGNOFF OPEN: 29 passed; open only on the frozen outline tool row
+flat-eco-clean5,sbe_engine,eco,flat,0.0178,0.0,0.0029,,,92490.9,flat timing of top-eco-clean5 and part-eco-clean5: all four sessions pass; setup +17.8 ps at SS; hold +2.9 ps at FF and +5.1 ps across partition edges
+part-clean5-release,sbe_partition,base,release,0.00395,0.0,0.010632,,0,18398.8,signoff run --release on 5b33977 with clean run 5's builds: SIGNOFF PASS 29 passed; record 18 of 18
+part-eco-clean5-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398.8,signoff run --release on 5b33977 with clean run 5's builds: SIGNOFF PASS 30 passed; record 19 of 19; frozen 7 of 7; eco_instances 225
+top-clean5-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on 5b33977 with clean run 5's builds: SIGNOFF PASS 30 passed; record 20 of 20
+top-eco-clean5-release,sbe_engine,eco,release,0.043015,0.0,0.002915,,0,92490.9,signoff run --release on 5b33977: SIGNOFF FAIL 30 passed; failed: frozen (outline tool row; a release allows no open row)
+ci-0230375,all,base,ci,,,,,,,make ci in a fresh clone of 0230375 with an empty HOME beside two sign-off runs of 3 threads: passed in 1005 s; partition testbench and both wall-compare mutants included
