@@ -111,6 +111,13 @@ Open (`signoff/pending`):
   `scripts/compare_outline.tcl` compares die and core of the two
   databases in its place and finds them unchanged. Because of this row
   the eco top is not signed off and its release run cannot pass.
+- The top's database from clean run 5 differs in its bytes from clean run
+  4's from global route on, although its DEF and netlist are the same
+  (`runs/clean_run5.rst`); the cause has not been traced.
+- The partition testbench counts row group 7's position transfer and the
+  energy term at 23 and 7 cycles after the last broadcast, one more than
+  the engine specification's pass loop budget states; the difference has
+  not been traced (doc/verification.rst, section Partition testbench).
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`).
 
