@@ -480,12 +480,16 @@ best vector                   512   an accept that improves the best energy
 Pass loop budget
 ~~~~~~~~~~~~~~~~
 
-Cycle 0 is the last broadcast of a pass at the partition pins. A partition
-reads its coupling SRAMs a fixed number of cycles after a broadcast reaches
-its pins, so the distance from the last coupling read of one pass to the
-first of the next equals the distance between the broadcasts at the pins.
-The table takes the latest row group 7 return that a partition may send, in
-cycle 24, and assumes that the energy term leaves by then as well.
+Cycle 0 is the last broadcast of a pass at the partition pins. A register
+loaded at the start of a cycle drives its pins in that cycle, and a return
+leaves a partition in the cycle in which it is at the partition's output
+pins, so every count of cycles below is between the cycles in which the two
+values are at the pins. A partition reads its coupling SRAMs a fixed
+number of cycles after a broadcast reaches its pins, so the distance from
+the last coupling read of one pass to the first of the next equals the
+distance between the broadcasts at the pins. The table takes the latest row
+group 7 return that a partition may send, in cycle 24, and assumes that the
+energy term leaves by then as well.
 
 ===== ================================================================================================
 cycle registers loaded at the start of the cycle
@@ -505,18 +509,27 @@ cycle registers loaded at the start of the cycle
 In general the first broadcast of the next pass follows the last broadcast
 by ``max(R + 8, E + 6)`` cycles, where ``R`` and ``E`` are the cycles in
 which the last row group 7 position transfer and the last energy term leave
-the partitions. At the limit of 24 cycles for both, a pass takes 543 cycles
-from its first coupling read to the next pass's first, 31 cycles above its
-512 reads.
+the partitions. The 512 broadcasts of a pass are at the pins in cycles -511
+to 0, so a pass takes ``511 + max(R + 8, E + 6)`` cycles from its first
+coupling read to the next pass's first. At the limit of 24 cycles for both,
+that is 543 cycles, 31 cycles above its 512 reads.
 
-The update of a row group counts steps from 1, the first cycle after the row
-group's last column group has left the adder trees. The low-byte transfer
-leaves at step 15 and the position transfer at step 19, so the position
-transfer is the last return of every row group. For row group 7 these are
-18 and 22 cycles after the last broadcast, and the energy term leaves after
-6, so a pass takes 542 cycles, a turnaround of 30. The workload run measured
-538.01 before the low-byte transfer was added, with row group 7's positions
-at 18 cycles, and has not been repeated since.
+The last broadcast is in the partition's input registers in cycle 1, and row
+group 7's last column group leaves the adder trees in cycle 3. The update of
+a row group counts steps from 1, the first cycle after the row group's last
+column group has left the adder trees, so step ``s`` of row group 7 is cycle
+``s + 3``. The update unit decides the low-byte transfer at step 15 and the
+position transfer at step 19 and loads each into the partition output
+registers at the end of that step, so each leaves one step later, and the
+position transfer is the last return of every row group. For row group 7
+these leave 19 and 23 cycles after the last broadcast (``R = 23``). The
+energy term is loaded into the output registers at the end of step 3 and
+leaves 7 cycles after the last broadcast (``E = 7``). The first broadcast of
+the next pass is then in cycle 31 (``R + 8``), and a pass takes 542 cycles, a
+turnaround of 30. The workload run measures 541.99 (verification plan,
+section Figures). Before the low-byte transfer was added, the position
+transfer was decided at step 15 and left 19 cycles after the last broadcast,
+and the run measured 538.01, which is 511 + 19 + 8.
 
 RTL freeze
 ----------

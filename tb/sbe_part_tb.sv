@@ -18,6 +18,10 @@ module sbe_part_tb;
   localparam int ENERGY_WAIT = 200;
   localparam int DRAIN_WAIT = 200;
 
+  // returns of row group 7, in cycles after the last broadcast, both at the pins
+  localparam int POSITION_RETURN = 23;
+  localparam int ENERGY_RETURN = 7;
+
   // record kinds written by tests/gen_part_cases.py
   localparam logic [7:0] HEADER = 8'h01;
   localparam logic [7:0] RESET = 8'h02;
@@ -48,6 +52,8 @@ module sbe_part_tb;
     end
   end
 
+  // Inputs set after rising edge n and outputs sampled at the next falling edge both belong
+  // to cycle n, so a difference of cycle numbers counts between values at the pins.
   int cycle;
 
   always @(posedge core_clk)
@@ -145,6 +151,11 @@ module sbe_part_tb;
                      entry[131] ? "low-byte" : "position");
   endfunction
 
+  function automatic string off_budget(int distance, int budget);
+    return $sformatf("%0d cycles after the last broadcast at the pins, the pass loop budget gives %0d", distance,
+                     budget);
+  endfunction
+
   task automatic fail(string message);
     $display("BENCH FAIL at %0.3f ns, after %0d transfers and %0d energy terms matched: %s", $realtime,
              transfers_matched, energies_matched, message);
@@ -222,8 +233,13 @@ module sbe_part_tb;
     else
       low_cycle = -1;
     if (!expected[131] && expected[130:128] == 3'd7) begin
-      if (pass >= passes_started || cycle - last_broadcast[pass] > LAST_RETURN)
-        fail($sformatf("%s %0d cycles after the last broadcast", describe(expected), cycle - last_broadcast[pass]));
+      if (pass >= passes_started)
+        fail($sformatf("%s before the last broadcast of its pass", describe(expected)));
+      if (cycle - last_broadcast[pass] > LAST_RETURN)
+        fail($sformatf("%s %0d cycles after the last broadcast, above the interface's limit of %0d",
+                       describe(expected), cycle - last_broadcast[pass], LAST_RETURN));
+      if (cycle - last_broadcast[pass] != POSITION_RETURN)
+        fail($sformatf("%s %s", describe(expected), off_budget(cycle - last_broadcast[pass], POSITION_RETURN)));
       if (cycle - last_broadcast[pass] > latest_return)
         latest_return = cycle - last_broadcast[pass];
       if (pass + 1 < MAX_PASSES && start_cycle[pass + 1] > 0 && start_cycle[pass + 1] < cycle)
@@ -249,6 +265,8 @@ module sbe_part_tb;
     if (up_energy !== expected[17:0])
       fail($sformatf("pass %0d energy term %05h (%0d), model %05h (%0d)", pass, up_energy,
                      $signed(up_energy), expected[17:0], $signed(expected[17:0])));
+    if (cycle - last_broadcast[pass] != ENERGY_RETURN)
+      fail($sformatf("pass %0d energy term %s", pass, off_budget(cycle - last_broadcast[pass], ENERGY_RETURN)));
     if (cycle - last_broadcast[pass] > latest_energy)
       latest_energy = cycle - last_broadcast[pass];
     energies_matched++;

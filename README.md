@@ -81,9 +81,12 @@ Closed:
   initial low byte at the + wall) fails the partition testbench
   (`tb/sbe_part_tb.sv`), which drives `sbe_partition` alone with high
   bytes at both walls that the top's initial fill never sends, and
-  compares every transfer and energy term with the model. CI runs it on
-  the RTL and on both wall-compare mutants (doc/verification.rst,
-  section Partition testbench).
+  compares every transfer and energy term with the model. In every pass it
+  requires row group 7's position transfer 23 cycles and the energy term 7
+  cycles after the last broadcast, as the engine specification states
+  (section Pass loop budget). CI runs it on the RTL and on both
+  wall-compare mutants (doc/verification.rst, section Partition
+  testbench).
 - `make signoff` runs end to end from a fresh clone, with scan shift of
   every level and revision, the four-state reset check, the clock-port
   measurement and the target checks passing.
@@ -114,10 +117,6 @@ Open (`signoff/pending`):
 - The top's database from clean run 5 differs in its bytes from clean run
   4's from global route on, although its DEF and netlist are the same
   (`runs/clean_run5.rst`); the cause has not been traced.
-- The partition testbench counts row group 7's position transfer and the
-  energy term at 23 and 7 cycles after the last broadcast, one more than
-  the engine specification's pass loop budget states; the difference has
-  not been traced (doc/verification.rst, section Partition testbench).
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`).
 
