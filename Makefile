@@ -388,7 +388,7 @@ signoff-run-scan-engine:
 	  --model build/sbe_partition/base/results/6_final.v \
 	  --expect build/sbe_engine/base/reports/scan_chains.rpt --work $(SIGNOFF_LOGS)/scan_engine
 
-# the top's eco revision keeps the base netlist and its stitch report
+# the top's eco edit adds no register, so the base's stitch report gives its chains
 signoff-run-scan-engine-eco:
 	python3 scripts/scan_shift.py build/sbe_engine/eco/results/6_final.v --chains 'core_clk:14 fab_clk:2' \
 	  --model build/sbe_partition/eco/results/6_final.v \
@@ -420,7 +420,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_STAMPS := $(CURDIR)/build/sbe_partition/eco/stamps
 TOP_ECO_STAMPS := $(CURDIR)/build/sbe_engine/eco/stamps
 ECO_STAMP_FILES := $(addprefix $(ECO_STAMPS)/,src.sha 1_synth.sha eco_cone.sha eco_edit.sha 6_1_fill.sha 6_final.sha views.sha) \
-  $(addprefix $(TOP_ECO_STAMPS)/,6_1_fill.sha 6_final.sha views.sha outline.sha)
+  $(addprefix $(TOP_ECO_STAMPS)/,1_synth.sha eco_match.sha eco_edit.sha 6_1_fill.sha 6_final.sha views.sha outline.sha)
 
 $(ECO_STAMP_FILES): FORCE
 	+@$(call write_stamp,$@,$(filter-out FORCE,$^))
@@ -571,15 +571,27 @@ sbe_partition-eco-scan: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --chains core_clk:8 \
 	  --expect $(ECO_WORK)/reports/scan_chains.rpt --work $(ECO_WORK)/scan_shift
 
-# The eco revision of the top is the routed base top, timed with the eco
-# partition's views and streamed with its GDS. The top's RTL does not change,
-# so its synthesized netlist is the base's. Its start is a summed copy of the
-# base results, as for the partition.
+# The eco revision of the top is an edit of the routed base top. Its only
+# RTL change is the ID value, so the patched top is synthesized with the
+# top's own settings, and eco_match.py compares it with the routed top's
+# netlist: it finds the registers whose next state changed and the cells of
+# their new input logic that no net of the routed top carries yet. The edit
+# adds those cells, and the top is timed with the eco partition's views and
+# streamed with its GDS. Its start is a summed copy of the base results, as
+# for the partition.
 TOP_ECO_WORK := $(CURDIR)/build/sbe_engine/eco
 TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results
 TOP_ECO_START := $(TOP_ECO_WORK)/start
 TOP_ECO_BASE := $(CURDIR)/build/sbe_engine/base/results
 TOP_ECO_VIEWS := $(ECO_WORK)/views
+TOP_ECO_PARTITION_FILES := $(filter-out $(ECO_SRC)/rtl/clock_gate.sv,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/sbe_partition.json))
+TOP_ECO_RTL := $(addprefix $(CURDIR)/,$(filter-out $(TOP_ECO_PARTITION_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/sbe_engine.json)))
+
+# The changed registers: bits 1:0 of the read data, which take the ID value.
+TOP_ECO_REGISTERS ?= u_ahb_slave/ahb_hrdata[0] u_ahb_slave/ahb_hrdata[1]
+TOP_ECO_LIBERTY := $(filter-out %_FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+  $(TOP_ECO_VIEWS)/sbe_partition_slow.lib
 
 TOP_ECO_ORFS := $(MAKE) --no-print-directory -j 1 -C $(TOP_ECO_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/sbe_engine/config.mk \
@@ -591,27 +603,29 @@ TOP_ECO_ORFS := $(MAKE) --no-print-directory -j 1 -C $(TOP_ECO_WORK) -f $(FLOW_H
   OBJECTS_DIR=$(TOP_ECO_WORK)/objects \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  VERILOG_FILES='$(TOP_ECO_RTL)' \
   PARTITION_VARIANT=eco \
   PARTITION_VIEWS=$(TOP_ECO_VIEWS) \
   PARTITION_GDS=$(ECO_RESULTS)/6_final.gds \
   BASE_PARTITION_LEF=$(CURDIR)/build/sbe_partition/base/views/sbe_partition.lef \
-  ECO_START=$(TOP_ECO_START)
+  ECO_START=$(TOP_ECO_START) \
+  ECO_CLOCK_PORT=fab_clk \
+  ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=10
 
-.PHONY: sbe_engine-eco
+.PHONY: sbe_engine-eco sbe_engine-eco-synth
 sbe_engine-eco: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_WORK)/reports/outline.rpt
+sbe_engine-eco-synth: $(TOP_ECO_RESULTS)/1_synth.v
 
-# die and core of the eco top against the base's start database, in place of
-# the outline item of sign-off's frozen check (signoff/pending)
+# die and core of the eco top against the base's start database, beside
+# the outline item of sign-off's frozen check
 $(TOP_ECO_STAMPS)/outline.sha: scripts/compare_outline.tcl
 $(TOP_ECO_WORK)/reports/outline.rpt: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_STAMPS)/outline.sha
 	OUTLINE_START=$(TOP_ECO_START)/6_final.odb OUTLINE_FINAL=$(TOP_ECO_RESULTS)/6_final.odb OUTLINE_REPORT=$@.new \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/compare_outline.tcl
 	mv $@.new $@
 
-# The top's start also keeps the base's DEF, which sign-off's frozen check
-# reads as its start: an unchanged top database equals the base's byte for
-# byte, and the check refuses a start that is the final layout itself.
-TOP_ECO_START_FILES := $(ECO_START_FILES) 6_final.def
+TOP_ECO_START_FILES := $(ECO_START_FILES)
 
 $(TOP_ECO_START)/base.sha256: FORCE
 	+@mkdir -p $(TOP_ECO_START)
@@ -622,12 +636,53 @@ $(TOP_ECO_START)/6_final.odb: $(TOP_ECO_START)/base.sha256
 	cp $(addprefix $(TOP_ECO_BASE)/,$(TOP_ECO_START_FILES)) $(TOP_ECO_START)/
 	cd $(TOP_ECO_START) && sha256sum --check --strict base.sha256
 
-$(TOP_ECO_STAMPS)/6_1_fill.sha: flow/sbe_engine/eco.tcl
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_START)/6_final.odb $(TOP_ECO_STAMPS)/6_1_fill.sha \
-  $(TOP_ECO_VIEWS)/sbe_partition.lef $(foreach corner,slow fast,$(TOP_ECO_VIEWS)/sbe_partition_$(corner).lib)
+$(filter-out $(ECO_RTL),$(TOP_ECO_RTL)): $(ECO_SRC)/patches.txt
+	@test -e $@
+
+$(TOP_ECO_STAMPS)/1_synth.sha: $(TOP_ECO_RTL) $(sbe_engine_SDC) flow/sbe_engine/config.mk flow/common/asap7.mk \
+  $(TOP_ECO_VIEWS)/sbe_partition.lef $(TOP_ECO_VIEWS)/sbe_partition_slow.lib $(TOP_ECO_VIEWS)/sbe_partition_fast.lib
+$(TOP_ECO_RESULTS)/1_synth.v: $(TOP_ECO_STAMPS)/1_synth.sha
+	@mkdir -p $(TOP_ECO_WORK)
+	$(TOP_ECO_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_ECO_RESULTS)/1_2_yosys.v $@
+
+# both netlists flat, for the comparison
+$(TOP_ECO_STAMPS)/eco_match.sha: flow/sbe_engine/eco_blif.tcl flow/sbe_engine/eco_match.py
+$(TOP_ECO_WORK)/objects/eco_patch.txt: $(TOP_ECO_RESULTS)/1_synth.v $(TOP_ECO_START)/6_final.odb $(TOP_ECO_STAMPS)/eco_match.sha
+	@mkdir -p $(TOP_ECO_WORK)/objects $(TOP_ECO_WORK)/logs $(TOP_ECO_WORK)/reports
+	DESIGN_NAME=sbe_engine ECO_LIBERTY='$(TOP_ECO_LIBERTY)' ECO_NETLIST=$(TOP_ECO_START)/6_final.v \
+	  ECO_BLIF=$(TOP_ECO_WORK)/objects/eco_base.blif yosys -q -l $(TOP_ECO_WORK)/logs/eco_base_blif.log -c flow/sbe_engine/eco_blif.tcl
+	DESIGN_NAME=sbe_engine ECO_LIBERTY='$(TOP_ECO_LIBERTY)' ECO_NETLIST=$(TOP_ECO_RESULTS)/1_synth.v \
+	  ECO_BLIF=$(TOP_ECO_WORK)/objects/eco_new.blif yosys -q -l $(TOP_ECO_WORK)/logs/eco_new_blif.log -c flow/sbe_engine/eco_blif.tcl
+	python3 flow/sbe_engine/eco_match.py --base $(TOP_ECO_WORK)/objects/eco_base.blif \
+	  --new $(TOP_ECO_WORK)/objects/eco_new.blif --liberty $(TOP_ECO_LIBERTY) \
+	  --registers $(foreach register,$(TOP_ECO_REGISTERS),'$(register)') --prefix u_ahb_slave/eco_id \
+	  --patch $@.new --report $(TOP_ECO_WORK)/reports/eco_match.rpt
+	mv $@.new $@
+
+# The edit is written as the fill stage, as for the partition, and the
+# route rounds follow the partition's.
+$(TOP_ECO_STAMPS)/eco_edit.sha: flow/sbe_engine/eco.tcl flow/sbe_partition/eco_procs.tcl
+$(TOP_ECO_WORK)/objects/eco_edit.odb: $(TOP_ECO_START)/6_final.odb $(TOP_ECO_WORK)/objects/eco_patch.txt \
+  $(TOP_ECO_STAMPS)/eco_edit.sha $(TOP_ECO_VIEWS)/sbe_partition.lef \
+  $(foreach corner,slow fast,$(TOP_ECO_VIEWS)/sbe_partition_$(corner).lib)
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)/logs
-	cp $(TOP_ECO_START)/1_synth.v $(TOP_ECO_RESULTS)/1_synth.v
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_engine/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_engine/eco.tcl RUN_LOG_NAME_STEM=eco ECO_STEP=edit \
+	  ECO_PATCH=$(TOP_ECO_WORK)/objects/eco_patch.txt
+
+$(TOP_ECO_STAMPS)/6_1_fill.sha: flow/sbe_partition/eco_access_risk.py
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_WORK)/objects/eco_edit.odb $(TOP_ECO_STAMPS)/6_1_fill.sha
+	rm -f $(TOP_ECO_WORK)/logs/eco_route_*.log
+	rounds=$$([ $(ECO_REROUTE_ALL) = 1 ] && echo 0 || echo $(ECO_ROUTE_ROUNDS)); \
+	for round in $$(seq $$rounds); do \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_engine/eco.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
+	    ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=0 && exit 0; \
+	  grep -q 'DRT-1231' $(TOP_ECO_WORK)/logs/eco_route_$$round.log || exit 1; \
+	done; \
+	round=$$((rounds + 1)); \
+	echo "eco: detailed route stopped with DRT-1231 in $$rounds rounds; fallback: every signal net routed again"; \
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sbe_engine/eco.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
+	  ECO_STEP=route ECO_ROUND=$$round ECO_REROUTE_ALL=1
 
 $(TOP_ECO_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_STAMPS)/6_final.sha

@@ -6,8 +6,9 @@ by working concrete cases through it: ordinary operation, limits, errors,
 resets, mode changes and the budgets. The table keeps each fault that could
 be shown with a failing case, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R14 come from the first review of the
-plan, R15 to R18 from a second reading, and R19 onward from working the open
-cases through the specification while it was written. Bench runs are named
+plan, R15 to R18 from a second reading, R19 to R22 from working the open
+cases through the specification while it was written, and R23 to R25 from a
+reading of release 1.0 as chip integration reads a hand-off. Bench runs are named
 by their ``+test=`` argument (see the verification plan).
 
 Findings
@@ -193,6 +194,34 @@ Findings
        The stage must close with 200 ps of setup slack at SS in the base
        revision.
      - partition placement timing, late-change runs (not yet run)
+   * - R23
+     - ID reads ``0x5BE00001`` in both revisions and the base revision
+       ignores CONFIG bits 15:14, so a driver that sets wall code 2 on a
+       base part gets the zeroing wall with no sign.
+     - high
+     - ID bits 7:0 give the revision (``0x02`` in the eco revision). The
+       change is a patch in ``eco/``, made on the routed base top by a
+       scripted edit of the read data select.
+     - ``resets`` runs of both benches (each reads its own ID), the eco
+       top's sign-off with its frozen check
+   * - R24
+     - The delivered SDCs source the sign-off installation's helper for
+       their port budgets, so the views cannot be timed without it.
+     - medium
+     - The hand-off SDCs are written from the routed databases with the
+       budgets and latencies as numbers.
+     - hand-off reading in OpenSTA with only the hand-off's files, its
+       slacks beside sign-off's
+   * - R25
+     - The pass loop budget gave 22 and 6 cycles for row group 7's position
+       transfer and the energy term, where the partition testbench counts
+       23 and 7 at the pins, so a check written from the specification
+       fails.
+     - medium
+     - The budget had counted the cycle in which the update unit loads a
+       return into the output registers, not the cycle in which they drive
+       the pins. It now gives 23 and 7, with the turnaround unchanged at 30.
+     - the partition testbench, which requires 23 and 7 in every pass
 
 Worked cases
 ------------

@@ -164,7 +164,7 @@ synchronized core reset is active in the fabric domain, a transfer to a
 ================ ======= ====== ================================================================
 address          name    access function
 ================ ======= ====== ================================================================
-``0x000``        ID      RO     ``0x5BE00001``
+``0x000``        ID      RO     ``0x5BE00001`` (base revision) or ``0x5BE00002`` (eco revision)
 ``0x004``        CTRL    WO     bit 0 START, bit 1 ARM (core); reads 0
 ``0x008``        STATUS  RO     bit 0 BUSY, bit 1 DONE, bit 2 ARMED, bit 3 LOADED, bit 4 CORE_RESET
 ``0x00C``        IRQ     RW1C   bit 0 done pending
@@ -200,6 +200,16 @@ The top stores the wall code in CONFIG bits 15:14 and forwards it in
 ``cfg_word``. The base revision of the partition ignores it, and the eco
 revision reads it as the engine specification describes in section Late
 change: partially inelastic wall.
+
+ID bits 7:0 give the revision, so that software can tell whether the wall
+code takes effect:
+
+========= ========== ===================================================================
+ID bits   revision   CONFIG bits 15:14
+========= ========== ===================================================================
+``0x01``  base       ignored, and every clamp zeroes the momentum
+``0x02``  eco        code 0 zeroes the momentum, and codes 1 to 3 set it to ``-(y >>> code)``
+========= ========== ===================================================================
 
 STATUS is read in the fabric domain from synchronized copies of the core's
 flags. Each bit is synchronized on its own, so the bits of one read may come

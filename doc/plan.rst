@@ -590,8 +590,11 @@ Rounding matters for odd negative momenta (``y1 = -5`` with code 1 gives
 3, not 2). Only the momentum written for a clamped spin changes. Positions,
 returned positions and low bytes are formed as in the base revision.
 
-The top forwards CONFIG bits 15:0 as ``cfg_word`` and its RTL does not
-change. The base revision ignores bits 15:14. The eco revision registers
+The top forwards CONFIG bits 15:0 as ``cfg_word``. The base revision
+ignores bits 15:14, so software must be able to tell the revisions apart.
+The only change to the top's RTL is the ID value, whose bits 7:0 give the
+revision: ``0x5BE00001`` in the base revision and ``0x5BE00002`` in the eco
+revision (interface reference, section AHB-Lite slave). The eco revision registers
 them in two flip-flops of the update unit, which load in every cycle and
 have no reset, like the other configuration registers of the partition.
 ``cfg_word`` holds still from a run's first ``st_valid`` to ``done``, and
@@ -603,7 +606,9 @@ no effect.
 The change sits on the single momentum select ahead of the state write-data
 register (review item R7). The lane merge feeds a shift by 1 to 3 bits, a
 negation and the select of the wall value. The eco revision is made by a
-script on the routed base database of the partition. Macros, the clock tree
+script on the routed base database of the partition, and the top's eco
+revision by a script on the routed base top that changes only the read data
+select of the ID bits (review item R23). Macros, the clock tree
 and the pins stay fixed, at most 300 instances may be added or moved, and
 the two new flip-flops join existing clock leaves and scan chains. The stage
 alone synthesizes to 196 cells against 83 in the base revision (Yosys with

@@ -884,6 +884,10 @@ copy's files and add a ninth run, ``+test=ecowalls +phase_ps=2890 +seed=9``.
 The eight runs of the base revision run on the eco revision as well, with
 the wall code at 0.
 
+The eco patch of the testbench also changes the ID that the ``resets``
+runs expect, after each reset and after a write to ID, from ``0x5BE00001``
+to ``0x5BE00002``. The base testbench keeps ``0x5BE00001``.
+
 The run loads each problem once at full rate and makes eight runs of 8
 passes with pump 0, DT_INIT 0x8000, DT_MAX 0xFFFF and SEED 0x2545F491, each
 against the model's eco revision. After each run CONFIG must read back with

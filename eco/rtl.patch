@@ -54,3 +54,16 @@ diff -ru orig/rtl/update_unit.sv new/rtl/update_unit.sv
    assign initial_low = {spin_centre[write_offset], 7'd0};
  
    assign write_zero = group_write_slot == 2'd0 || group_initial;
+diff -ru orig/rtl/ahb_slave.sv new/rtl/ahb_slave.sv
+--- orig/rtl/ahb_slave.sv
++++ new/rtl/ahb_slave.sv
+@@ -36,7 +36,8 @@
+   output logic [31:0] cfg_seed
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5BE0_0001;
++  // revision 2 in the low byte: the wall codes in CONFIG bits 15:14 take effect
++  localparam logic [31:0] ID_VALUE = 32'h5BE0_0002;
+ 
+   localparam logic [9:0] WORD_ID = 10'h000;
+   localparam logic [9:0] WORD_CTRL = 10'h001;

@@ -1,6 +1,24 @@
 diff -ru orig/tb/sbe_tb.sv new/tb/sbe_tb.sv
 --- orig/tb/sbe_tb.sv
 +++ new/tb/sbe_tb.sv
+@@ -960,7 +960,7 @@
+     endcase
+     wait_fab(3);
+     wait_core_awake();
+-    read_expect(ADDR_ID, 32'h5BE0_0001, "ID");
++    read_expect(ADDR_ID, 32'h5BE0_0002, "ID");
+     read_expect(ADDR_CTRL, 32'h0, "CTRL");
+     expect_status(5'b00000, "after reset");
+     check_config_reset("after reset");
+@@ -976,7 +976,7 @@
+ 
+     // read-only registers ignore writes
+     write_ok(ADDR_ID, 32'hFFFF_FFFF);
+-    read_expect(ADDR_ID, 32'h5BE0_0001, "ID after a write");
++    read_expect(ADDR_ID, 32'h5BE0_0002, "ID after a write");
+     write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
+     expect_status(5'b00000, "after a write");
+ 
 @@ -1088,6 +1088,7 @@
        "rollback": test_rollback();
        "backtoback": test_backtoback();

@@ -29,6 +29,9 @@ RESTORE = "restore"
 BASE = "base"
 ECO = "eco"
 
+# ID register, whose bits 7:0 give the revision
+ID_VALUES = {BASE: 0x5BE00001, ECO: 0x5BE00002}
+
 REGISTER_WIDTHS = {
     "config": 16,
     "a0": 16,
@@ -315,6 +318,7 @@ class Engine:
         if revision not in (BASE, ECO):
             raise ValueError(f"unknown revision {revision!r}")
         self.revision = revision
+        self.id_value = ID_VALUES[revision]
         self.couplings = np.zeros((SPINS, SPINS), dtype=np.int64)
         self.banks = np.zeros((BANKS, SPINS), dtype=np.int64)
         # slots 0 and 1 keep their low bytes here, slot 2 in the top's bank 3

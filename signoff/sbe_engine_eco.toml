@@ -10,15 +10,21 @@ synth = "build/sbe_engine/$variant/results/1_synth.v"
 odb = "build/sbe_engine/$variant/results/6_final.odb"
 gds = "build/sbe_engine/$variant/results/6_final.gds"
 
-# The eco revision of the top is the routed base top, timed and streamed
-# with the eco partition's views and GDS. Its start is the base's DEF in the
-# copy in eco/start, whose sums in base.sha256 are those of the base results:
-# with no cell changed, the eco top's database equals the base's byte for
-# byte, and the check refuses an ODB start that is the final layout itself.
 [frozen]
-start = "build/sbe_engine/eco/start/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the top's RTL does not change and the eco partition keeps the base's abstract, so the top's netlist and layout stay as routed"
+start = "build/sbe_engine/eco/start/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  # old select of the read data register, bits 1:0
+  "u_ahb_slave/_2415_", "u_ahb_slave/_2416_", "u_ahb_slave/_2418_", "u_ahb_slave/_2419_", "u_ahb_slave/_2420_", "u_ahb_slave/_2421_",
+  "u_ahb_slave/_2422_", "u_ahb_slave/_2423_", "u_ahb_slave/_2424_", "u_ahb_slave/_2425_", "u_ahb_slave/_2426_", "u_ahb_slave/_2427_",
+  "u_ahb_slave/_2428_", "u_ahb_slave/_2429_", "u_ahb_slave/_2430_", "u_ahb_slave/_2432_", "u_ahb_slave/_2433_", "u_ahb_slave/_2434_",
+  "u_ahb_slave/_2436_", "u_ahb_slave/_2437_", "u_ahb_slave/_2438_", "u_ahb_slave/_2439_", "u_ahb_slave/_2440_", "u_ahb_slave/_2441_",
+  "u_ahb_slave/_2442_", "u_ahb_slave/_2443_", "u_ahb_slave/_2444_", "u_ahb_slave/_2445_", "u_ahb_slave/_2446_", "u_ahb_slave/_2447_",
+  "u_ahb_slave/_2448_", "u_ahb_slave/_2449_", "u_ahb_slave/_2450_", "u_ahb_slave/_2451_", "u_ahb_slave/_2452_",
+  # inverter after the BUSY flag's synchronizer, whose only load was that select
+  "u_cdc_bridge/g_flag*0*.u_flag_sync/_3_"
+]
+reason = "the ID value changes bits 1:0 of the read data register, so the edit replaces their input select: 54 cells are added beside it, and the 36 cells that the new select leaves without loads are removed (names of the base netlist of the clean make signoff run, reports/eco_changes.rpt); no start cell moves, and the netlist is not kept because the select changes"
 
 [[macro]]
 name = "sbe_partition"
