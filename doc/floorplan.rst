@@ -447,56 +447,78 @@ Within a leaf each register is followed by the nearest one left. The
 sequence is cut into the chains at the lengths of the stitch, so chain
 count, lengths, clocks and ports are unchanged, and no chain ends on a
 synchronizer stage. The list of each chain is written again to
-``scan_chains.rpt``. The hops below are counted in the tree databases of
-the runs named in the second table.
+``scan_chains.rpt``.
 
-================= ============= ======== ============== ========
-chains            hops within a buffered hops between   buffered
-                  leaf                   leaves
-================= ============= ======== ============== ========
-partition, placed 2,018         1,468    3,103          2,464
-partition, again  4,678         3,242    443            363
-top, placed       2,477         1,886    2,245          1,990
-top, again        4,367         pending  355            pending
-================= ============= ======== ============== ========
+In clean run 5 the step cut the hops between leaves from 3,111 to 441 in
+part-clean5 and from 2,161 to 360 in top-clean5 (``core_clk`` 2,052 to
+337, ``fab_clk`` 109 to 23). The table below counts the hops in the tree
+database (``4_cts``) of each run, and a hop is buffered when at least one
+hold buffer sits on it. In part-route4 and top-base2 the chains were
+stitched at placement only.
+
+=========== ============ ============= ======== ============== ========
+database    stitched     hops within a buffered hops between   buffered
+                         leaf                   leaves
+=========== ============ ============= ======== ============== ========
+part-route4 at placement 2,018         1,468    3,103          2,464
+part-clean5 after tree   4,768         3,189    441            354
+top-base2   at placement 2,477         1,886    2,245          1,990
+top-clean5  after tree   4,366         3,179    360            323
+=========== ============ ============= ======== ============== ========
 
 ``scripts/hold_classes.tcl`` counts the hold buffers of a database by
 class. A hold buffer is an instance named ``hold<N>`` by the resizer's
-hold repair. Each buffer is classed by the pins below its chain and the
-driver above it: a scan hop when it reaches an ``SI`` pin from a
-register, an SRAM input, the partition edge when a port or a partition
-pin is at either end, and other. The share is taken of the instance count
-without fill, decap, taps and endcaps.
+hold repair. The resizer places some of them inside a submodule, so the
+name can carry the module's path (``u_state/hold4549``). The buffers that
+the top's stage after detailed routing inserts are named
+``route_hold_<N>`` and are counted as well. Each buffer is classed by the
+pins below its chain and the driver above it: a scan hop when it reaches
+an ``SI`` pin from a register, an SRAM input, the partition edge when a
+port or a partition pin is at either end, and other. The share is taken of
+the instance count without fill, decap, taps and endcaps.
 
-=============================== ======== ===== ===== ===== ===== ======
-database                        scan hop SRAM  edge  other total share
-=============================== ======== ===== ===== ===== ===== ======
-part-route4, 4_cts              5,829    132   472   76    6,509 16.4 %
-part-route4, 6_final            6,011    132   480   78    6,701 16.8 %
-part-scan1, 4_cts               3,998    137   473   90    4,698 12.3 %
-part-scan1, 5_1_grt             4,075    138   487   90    4,790 12.5 %
-part-scan1, 6_final             4,075    138   487   90    4,790 12.5 %
-top-base2, 4_cts                5,731    0     941   145   6,817 25.0 %
-top-base2-final, 6_final        6,189    0     949   186   7,324 26.2 %
-=============================== ======== ===== ===== ===== ===== ======
+======================== ======== ===== ===== ===== ===== ======
+database                 scan hop SRAM  edge  other total share
+======================== ======== ===== ===== ===== ===== ======
+part-clean5, 4_cts       3,914    243   535   375   5,067 13.1 %
+part-clean5, 6_final     4,196    244   908   413   5,761 14.5 %
+part-eco-clean5, 6_final 4,197    244   912   413   5,766 14.5 %
+top-clean5, 4_cts        4,414    234   1,045 865   6,558 24.7 %
+top-clean5, 6_final      5,474    234   1,333 1,064 8,105 28.7 %
+======================== ======== ===== ===== ===== ===== ======
 
-The part-route4 and top-base2 databases were stitched at placement only,
-and part-scan1 was stitched again after the tree. The top's count with its
-chains stitched again is pending its next run. The row of the top stitched
-again in the first table comes from a trial on the tree database of
-top-base2, outside the flow and without a repair.
+At the tree the count of both levels equals the number of buffers that the
+resizer reports for its repair. The partition gains 694 at global route,
+and part-eco-clean5 holds five more from the repair of its eco stage. The
+top gains 1,482 at global route, numbered from ``hold9595`` to
+``hold11077``, although the resizer reports 1,178 there, and 65
+``route_hold_<N>`` after detailed routing. The database of top-eco-clean5
+equals that of top-clean5, because the eco stage of clean run 5 changed no
+cell of the top. The eco top built on the current edit (database sha256
+ab112db5a384) adds 54 cells to top-clean5 and removes 36, none of them a
+hold buffer. It holds the same 8,105 hold buffers in the same classes as
+top-clean5, 28.6 % of 28,295 instances.
 
 The resizer caps the buffers of one repair at a share of the instance count
-at its start, taps and endcaps included. The partition runs with the
-default cap of 20 %. At the tree of part-route4 it inserted 6,922 buffers,
-19.5 % of 35,556 instances, and at the tree of part-scan1 5,222, 14.6 % of
-35,665, so the default leaves a quarter of the cap in reserve. The top's
-repair inserted 7,371 buffers at the tree of top-base2, 32.8 % of 22,484
-instances, and keeps its cap of 40 % until the top's count after the new
-stitch is measured. At the top's own rates per hop, the trial's hops
-would take about 4,200 scan-hop buffers at the tree instead of 5,731, and
-about 5,300 buffers in all (24 % of the instances). That is an estimate,
-and with it a cap of 30 % would keep a fifth in reserve.
+at its start, taps and endcaps included. That count is the tree database's
+instance count less the repair's buffers. The partition runs with the
+default cap of 20 %. At the tree of part-clean5 it inserted 5,067 buffers,
+14.1 % of 35,969 instances, so 30 % of the cap is left unused. The top's
+repair at the tree takes its cap from ``HOLD_BUFFER_PERCENT``, which the
+top's clock-tree settings set to 40 %. At the tree of top-clean5 it
+inserted 6,558 buffers, 29.9 % of 21,939 instances, and a quarter of the
+cap is left unused. The repair after global routing keeps the default cap
+at both levels.
+
+Before the top's chains were stitched again, its count at the tree was
+estimated at about 4,200 scan-hop buffers and 5,300 in all (24 % of the
+instances), and with it a cap of 30 % would have kept a fifth in reserve.
+The scan hops of top-clean5 came close to the estimate, with 4,414. The
+total did not, with 6,558. The estimate left about 1,100 buffers for the
+other classes, close to the 1,086 counted in top-base2, and that count left
+out the buffers inside submodules. At the tree of top-clean5 the other
+classes hold 2,144. A cap of 30 % would allow 6,581 buffers, only 23 more
+than the repair inserted, so the top keeps its cap of 40 %.
 
 Scan chains of the top
 ~~~~~~~~~~~~~~~~~~~~~~
