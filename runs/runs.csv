@@ -114,3 +114,4 @@ part-eco-clean5-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398
 top-clean5-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on 5b33977 with clean run 5's builds: SIGNOFF PASS 30 passed; record 20 of 20
 top-eco-clean5-release,sbe_engine,eco,release,0.043015,0.0,0.002915,,0,92490.9,signoff run --release on 5b33977: SIGNOFF FAIL 30 passed; failed: frozen (outline tool row; a release allows no open row)
 ci-0230375,all,base,ci,,,,,,,make ci in a fresh clone of 0230375 with an empty HOME beside two sign-off runs of 3 threads: passed in 1005 s; partition testbench and both wall-compare mutants included
+top-eco1,sbe_engine,eco,signoff,0.043024,0.0,0.003176,,0,92490.9,edit of clean run 5's routed base top in the development build: 54 cells added 36 removed 0 moved; nets_rerouted 638; SIGNOFF FAIL 29 passed; failed: levels and record (the build's eco partition GDS had no sign-off run of its own there; runs/sbe_engine_eco.rst)
