@@ -12,11 +12,14 @@ change.
 Every figure below names the run that produced it. The pin, budget, clock
 and drop figures come from the fifth clean ``make signoff`` (partition run
 part-clean5, top run top-clean5, eco partition part-eco-clean5; record in
-``runs/clean_run5.rst``), whose figures equal those of clean run 4. Both
-partition revisions and the base top passed sign-off in that run. The eco
-top's sign-off is open on one item, the outline of its frozen check, whose
-'tool:' row is in ``signoff/pending``. ``make handoff-files`` writes the pin
-and budget tables again from the current databases.
+``runs/clean_run5.rst``), whose figures equal those of clean run 4. The
+sixth clean run (part-clean6, part-eco-clean6, top-clean6 and
+top-eco-clean6; ``runs/clean_run6.rst``) gave the same sign-off figures at
+both levels of the base revision and in the eco partition, and in it all
+four configurations passed sign-off, the eco top as an edit of the routed
+base top. The hand-off and its constraints come from clean run 6.
+``make handoff-files`` writes the pin and budget tables again from the
+current databases.
 
 Deliverables
 ------------
@@ -24,18 +27,19 @@ Deliverables
 ``make handoff`` collects the views of both revisions and both levels in
 ``build/handoff/REVISION/LEVEL/``. None of these files is committed.
 
-======================== ================================================ ==========================================
-file                     content                                          source
-======================== ================================================ ==========================================
-``LEVEL.odb``            routed database                                  the level's ``6_final.odb``
-``LEVEL.gds``            layout, macros merged                            the level's ``6_final.gds``
-``LEVEL.v``              final netlist without physical-only cells        the level's ``6_final.v``
-``LEVEL.lef``            abstract                                         ``flow/common/views.tcl``
-``LEVEL_CORNER.lib``     timing model at slow (SS), typical and fast (FF) ``flow/common/views.tcl``, a session each
-``LEVEL_CORNER.spef``    parasitics, one file a corner                    OpenRCX, a session each
-``LEVEL.MODE.sdc``       constraints of ``func`` and ``shift``            ``constraints/``, unchanged
-``manifest.txt``         sources, run and sha256 of every file
-======================== ================================================ ==========================================
+========================= =================================================== =============================================
+file                      content                                             source
+========================= =================================================== =============================================
+``LEVEL.odb``             routed database                                     the level's ``6_final.odb``
+``LEVEL.gds``             layout, macros merged                               the level's ``6_final.gds``
+``LEVEL.v``               final netlist without physical-only cells           the level's ``6_final.v``
+``LEVEL.lef``             abstract                                            ``flow/common/views.tcl``
+``LEVEL_CORNER.lib``      timing model at slow (SS), typical and fast (FF)    ``flow/common/views.tcl``, a session each
+``LEVEL_CORNER.spef``     parasitics, one file a corner                       OpenRCX, a session each
+``LEVEL.MODE.CORNER.sdc`` constraints of ``func`` and ``shift``, one a corner ``scripts/handoff_sdc.tcl``, a session each
+``LEVEL.slacks.csv``      worst slacks of the reading check                   ``scripts/handoff_check.tcl``, a session each
+``manifest.txt``          sources, run and sha256 of every file
+========================= =================================================== =============================================
 
 The target depends on the level builds through make. A file is copied again
 only when its source is newer, and an out-of-date source is first rebuilt by
@@ -43,8 +47,10 @@ the level's own rules (for the eco partition, by the eco stage). Parts are
 made by ``make handoff-base``, ``make handoff-eco`` or ``make
 handoff-REVISION-LEVEL``. The target refuses a run with ``FLOW_VARIANT`` or
 ``PARTITION_VARIANT`` other than ``base``, and it stops before any build when
-an input that no rule makes is missing (the extraction rules, the typical
-libraries, the constraints, or the top's eco build).
+an input that no rule makes is missing (the extraction rules, the kit's
+libraries of each corner, the SRAM views, the constraints, or the top's eco
+build). The constraints are written again when the database, the committed
+constraints or the scripts change.
 
 Each timing model is written in a session with its corner alone loaded,
 from the final database and SPEF and from ``6_final.sdc`` without its
@@ -62,31 +68,102 @@ final report, and the three files differ from each other and from
 ``6_final.spef`` only in their date line (checked on part-route4). Timing at
 SS and FF differs by the cells alone.
 
-The constraints source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
-sets the port budgets from the mean clock arrival, so that file must be
-present wherever they are read.
+Each constraints file is the committed file of its mode as sign-off reads
+it, written back by ``write_sdc`` in a session of its own. The session reads
+the routed database and its SPEF, the kit's 15 libraries of the corner, the
+three SRAM views and, for the top, the partition's model of the corner from
+the hand-off. It then sources ``constraints/LEVEL.MODE.sdc`` from the project
+root with the tree marked as built. The written files source nothing and
+name nothing under ``/opt``, and the rule checks both before it keeps a file.
+Times are in ps and capacitances in fF, as in the committed files, so a
+reader must load a library with those units first, as the kit's are. The
+files of the earlier form (``LEVEL.MODE.sdc``), which were the committed
+files, are removed when the manifest is written.
+
+Every input and output delay counts from the register whose clock arrival
+is nearest the mean arrival of its clock. ``write_sdc`` names that
+register's clock pin as the delay's ``-reference_pin``, and the script then
+puts the pin's clock arrival at the corner into the number: it is added to
+an input delay and taken off an output delay, the late arrival for ``-max``
+and the early one for ``-min``, as OpenSTA reads the reference pin. The
+delivered files therefore give budgets and latencies as numbers and name
+no register of the tree. They are written one a corner, because the
+arrivals differ by corner (on part-clean5 the partition's budgets count
+from 314.4 ps late and 265.9 ps early at slow). On part-clean5 the worst
+paths from the inputs and to the outputs come within 0.2 ps of those that
+the reference pin gives, at slow and at fast. The reference-pin form shares
+the clock tree with the capturing register, and the pessimism that
+OpenSTA removes on the common part of the two clock paths is the likely
+cause of that difference. It was not traced further.
+
+In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1.
+OpenSTA then switches off the unconditional CLK to GCLK arc of the kit's ICG
+cells, because their conditional falling arc (``ENA + !ENA*SE``) is true,
+so that no rising edge passes a gate and the registers behind it go untimed.
+Both sessions therefore cut held ENA and SE pins from their nets once the
+case analysis is set, as ``make flat-timing`` does, before the tree is
+measured or timed. That cuts 44 pins in the partition and 45 in the top,
+whose ``core_clk`` would otherwise reach 1013 of its 4453 registers. A reader
+who times the shift mode in OpenSTA with the kit's Liberty must do the same.
+Without the cut, the partition's shift constraints would count from a
+register 17.5 ps after the mean at slow. A reader who keeps the right
+register but does not cut loses the partition's port paths, whose reference
+register is behind a gate, and reads a shift setup slack of 9.18 ns instead
+of 3.67 ns.
 
 ================ ================= ===================== =======================================================
 revision         level             run                   hand-off
 ================ ================= ===================== =======================================================
-base             ``sbe_partition`` part-clean5           made
-base             ``sbe_engine``    top-clean5            made, models written on part-clean5's partition views
-eco              ``sbe_partition`` part-eco-clean5       made
-eco              ``sbe_engine``    top-clean5            made, models written on part-eco-clean5's partition views
+base             ``sbe_partition`` part-clean6           made
+base             ``sbe_engine``    top-clean6            made, models written on part-clean6's partition views
+eco              ``sbe_partition`` part-eco-clean6       made
+eco              ``sbe_engine``    top-eco-clean6        made, models written on part-eco-clean6's partition views
 ================ ================= ===================== =======================================================
 
-The hand-off of clean run 5 was made by ``make handoff FLOW_VARIANT=base
-PARTITION_VARIANT=base`` in that run's clone after its release runs. The
-eco steps of both levels ran again first, because new testbench files had
-put them out of date before the eco steps were stamped by content
-(``runs/clean_run5.rst``), and they gave the same databases as the run
-(sha256 c62f4e523e37 and 4b963818171d). The eco top's database is the base
-top's (no cell changed), so both top revisions name run top-clean5; their
-models differ by the partition models that they were written on. The three
-SPEF files of each level differ only in their date line (compared on all
-four levels of clean run 5), and the base partition's fast model has the shorter
-clock-to-output (the partition's ``up_valid``: 439 ps at slow, 317 ps at
-typical and 248 ps at fast, at the smallest load and slew).
+The hand-off of clean run 6 was made by ``make handoff FLOW_VARIANT=base
+PARTITION_VARIANT=base`` in that run's clone after the run, with the
+commits of the hand-off constraints pulled in. No flow step ran again. The
+three SPEF files of each level differ only in their date line (compared on
+all four levels of clean run 5), and the base partition's fast model has
+the shorter clock-to-output (the partition's ``up_valid``: 439 ps at slow,
+317 ps at typical and 248 ps at fast, at the smallest load and slew,
+part-clean5).
+
+The reading check times each constraints file in a fresh ``sta`` session
+that reads only the hand-off's netlist, the SPEF of the corner, the kit's
+libraries and SRAM views of the corner and, for the top, the partition's
+model of the corner from the hand-off. The files propagate their clocks
+themselves. The check fails on a missing file, on any warning or error
+while the constraints are read (OpenSTA only warns about a name that
+matches nothing and drops the constraint), and on a missing slack. The worst
+setup and hold slack of every mode and corner go to ``LEVEL.slacks.csv``.
+The 24 constraints files and their 24 checks take about 8 minutes with
+``make -j2`` and two threads a session, about 20 s a session.
+
+The figures below come from the hand-off of clean run 6. Every one of the
+48 figures (both levels and revisions, both modes, three corners, setup and
+hold) equals the worst of sign-off's path and output figures for the same
+database, mode and corner, to the five digits that sign-off prints. The top
+agrees because sign-off also times it on the partition's models, and the
+SPEF because sign-off's own extraction uses the same rules and differs
+from the hand-off's only in its hierarchy divider and date. A constraints
+file with a delay on a port that does not exist (``st_resume``, appended to
+a copy of ``sbe_partition.func.slow.sdc``) failed the check with ``Warning
+366 ... port 'st_resume' not found``, and a missing SPEF with ``missing
+input``.
+
+================= ======== ====== ================= ================
+level             revision mode   setup at slow     hold at fast
+================= ======== ====== ================= ================
+``sbe_partition`` base     func   0.003950 ns       0.010632 ns
+``sbe_partition`` base     shift  3.674048 ns       0.010632 ns
+``sbe_partition`` eco      func   0.013136 ns       0.009536 ns
+``sbe_partition`` eco      shift  3.665357 ns       0.009536 ns
+``sbe_engine``    base     func   0.043629 ns       0.002915 ns
+``sbe_engine``    base     shift  0.636159 ns       0.002915 ns
+``sbe_engine``    eco      func   0.043024 ns       0.003176 ns
+``sbe_engine``    eco      shift  0.587694 ns       0.003176 ns
+================= ======== ====== ================= ================
 
 Partition pins
 --------------
@@ -317,14 +394,15 @@ clamped momentum            0                                            ``-(y1 
 ``cfg_word[15:14]``         no load                                      two registers, ``u_update/wall_code_q``
 partition layout            part-clean5                                  a scripted edit of the routed base, at most 300 instances added or moved
 pins, outline, clock tree   as placed                                    kept from the base (sign-off's frozen check)
-state of the partition      SIGNOFF PASS (part-clean5)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean5)
-top RTL                     unchanged                                    unchanged
-top layout                  top-clean5, SIGNOFF PASS                     the base's, no cell changed (top-eco-clean5)
+state of the partition      SIGNOFF PASS (part-clean6)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean6)
+top RTL                     frozen, ID ``0x5BE00001``                    ID ``0x5BE00002``, a patch of ``eco/``
+top layout                  top-clean6, SIGNOFF PASS                     a scripted edit of the routed base top: 54 added, 36 removed, 0 moved; SIGNOFF PASS (top-eco-clean6)
 =========================== ============================================ =====================================================
 
 The revision is fixed by the partition layout that the top merges, and
-nothing in the register map tells the two apart (ID reads ``0x5BE00001`` in
-both). The top stores CONFIG bits 15:14 and forwards them to every partition
+software reads it from ID bits 7:0: ``0x01`` in the base revision, ``0x02``
+in the eco revision (interface reference, section AHB-Lite slave). The top
+stores CONFIG bits 15:14 and forwards them to every partition
 in ``cfg_word``. The base revision ignores them. In the eco revision they
 select the wall, and code 0 behaves as the base revision, so software that
 leaves CONFIG bits 15:14 at 0 sees the same results on both revisions.

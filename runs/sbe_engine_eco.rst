@@ -63,8 +63,9 @@ touched endpoints, placed       setup +595.0 ps at SS, hold +36.3 ps at FF, no h
 route                           one round, 175 touched and 1,120 access-risk nets, 0 violations, 24 min with 8 threads
 =============================== ============================================
 
-``ahb_hrdata[1]`` needs no new cell: a net of the routed top proves equal to
-its new next state, and its old select is among the removed cells.
+Both registers take new select logic. In the first trial, whose matches
+rested on signatures alone, ``ahb_hrdata[1]`` had been given an existing
+net of the routed top, a match that the proof later refused.
 
 The sign-off run of that database (``signoff run
 signoff/sbe_engine_eco.toml``, 4 threads) passed 29 checks. Its frozen check
