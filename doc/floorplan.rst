@@ -494,10 +494,10 @@ top gains 1,482 at global route, numbered from ``hold9595`` to
 ``hold11077``, although the resizer reports 1,178 there, and 65
 ``route_hold_<N>`` after detailed routing. The database of top-eco-clean5
 equals that of top-clean5, because the eco stage of clean run 5 changed no
-cell of the top. The eco top built on the current edit (database sha256
-ab112db5a384) adds 54 cells to top-clean5 and removes 36, none of them a
-hold buffer. It holds the same 8,105 hold buffers in the same classes as
-top-clean5, 28.6 % of 28,295 instances.
+cell of the top. The eco top of clean run 6 (top-eco-clean6) is an edit
+of top-clean6, which repeats top-clean5's netlist: it adds 54 cells and
+removes 36, none of them a hold buffer, and holds the same 8,105 hold
+buffers in the same classes, 28.6 % of 28,295 instances.
 
 The resizer caps the buffers of one repair at a share of the instance count
 at its start, taps and endcaps included. That count is the tree database's

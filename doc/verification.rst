@@ -862,10 +862,11 @@ within 17.7 ps of the top's mean there. With a SPEF of another design the
 script stops with 40,367 drivers without parasitics.
 
 ``scripts/compare_outline.tcl`` compares the die and core boxes of the eco
-top's final database with those of the base top's, in place of the outline
-item of the sign-off command's frozen check, which reads the base's DEF and
-takes its core box from the rows alone. On clean runs 2 and 4 both boxes are
-unchanged. Given the partition's database in place of the eco top's, the
+top's final database with those of the base top's. It stood in for the
+outline item of the sign-off command's frozen check while the eco top
+changed no cell and that item could not be judged. Since the eco top is an
+edit of the base top, the item itself passes (clean run 6), and the script
+still runs beside it. On clean runs 2, 4 and 6 both boxes are unchanged. Given the partition's database in place of the eco top's, the
 script fails with both boxes changed, and it stops on a missing database.
 
 ``make signoff`` rebuilds both levels in their base variants to GDS and the

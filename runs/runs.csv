@@ -115,3 +115,18 @@ top-clean5-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,sign
 top-eco-clean5-release,sbe_engine,eco,release,0.043015,0.0,0.002915,,0,92490.9,signoff run --release on 5b33977: SIGNOFF FAIL 30 passed; failed: frozen (outline tool row; a release allows no open row)
 ci-0230375,all,base,ci,,,,,,,make ci in a fresh clone of 0230375 with an empty HOME beside two sign-off runs of 3 threads: passed in 1005 s; partition testbench and both wall-compare mutants included
 top-eco1,sbe_engine,eco,signoff,0.043024,0.0,0.003176,,0,92490.9,edit of clean run 5's routed base top in the development build: 54 cells added 36 removed 0 moved; nets_rerouted 638; SIGNOFF FAIL 29 passed; failed: levels and record (the build's eco partition GDS had no sign-off run of its own there; runs/sbe_engine_eco.rst)
+part-clean6,sbe_partition,base,6_final,0.0039,0.0,0.0161,0,0,18398.8,clean run 6 (fresh clone of 2985b3e); database equals part-clean2's (sha256 275831935c94); 39691 cells; util 62.9 %
+part-clean6-signoff,sbe_partition,base,signoff,0.00395,0.0,0.010632,,0,18398.8,SIGNOFF PASS: 28 passed; figures equal part-clean5's
+part-eco-clean6,sbe_partition,eco,6_final,0.0131,0.0,0.0152,,0,18398.8,eco stage on part-clean6: 224 added 66 removed 1 moved; one route round to 0 violations; database equals part-eco-clean2's (7cbad713413e)
+part-eco-clean6-signoff,sbe_partition,eco,signoff,0.013136,0.0,0.009536,,0,18398.8,SIGNOFF PASS: 29 passed; eco_instances 225; nets_rerouted 1501
+top-clean6,sbe_engine,base,6_final,0.0433,0.0,0.0027,0,0,92490.9,clean run 6 on part-clean6 views; 0 violations; DEF and netlist equal top-clean5's; database equals top-clean4's (cb236a2e248d)
+top-clean6-signoff,sbe_engine,base,signoff,0.043629,0.0,0.002915,,0,92490.9,SIGNOFF PASS: 29 passed with no pending row; figures equal top-clean5's
+flat-clean6,sbe_engine,base,flat,0.0086,0.0,0.0029,,,92490.9,flat timing of top-clean6 and part-clean6: all four sessions pass; hold +2.9 ps at FF and +4.8 ps across partition edges
+top-eco-clean6,sbe_engine,eco,6_final,0.0427,0.0,0.0025,,0,92490.9,top eco stage on top-clean6 with part-eco-clean6 views: 2 registers changed; 54 added 36 removed 0 moved; one route round of 1295 nets to 0 violations; patch equal to top-eco1's; database sha256 3ff7f6c79691
+top-eco-clean6-signoff,sbe_engine,eco,signoff,0.043024,0.0,0.003176,,0,92490.9,SIGNOFF PASS: 30 passed; frozen 7 of 7 from the base top's database; nets_rerouted 638; equiv and rtl pass
+flat-eco-clean6,sbe_engine,eco,flat,0.0178,0.0,0.0032,,,92490.9,flat timing of top-eco-clean6 and part-eco-clean6: all four sessions pass; setup +17.8 ps at SS; hold +3.2 ps at FF and +5.1 ps across partition edges
+ci-4dd0131,all,base,ci,,,,,,,.ci/run in a fresh clone of 4dd0131 with an empty HOME beside two release runs of 3 threads: passed in 713 s
+part-clean6-release,sbe_partition,base,release,0.00395,0.0,0.010632,,0,18398.8,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 29 passed; record 18 of 18
+part-eco-clean6-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398.8,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 30 passed; record 19 of 19
+top-clean6-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 30 passed; record 20 of 20
+top-eco-clean6-release,sbe_engine,eco,release,0.043024,0.0,0.003176,,0,92490.9,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 31 passed; record 20 of 20; frozen 7 of 7
