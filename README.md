@@ -120,7 +120,7 @@ Open:
 | release | commit | content |
 |---|---|---|
 | 1.0 (tag `v1.0`) | a22c255 | `sbe_partition` base and eco and `sbe_engine` base signed off (clean run 4); the eco top not signed off, on a 'tool:' row of its frozen check, because its layout was the base's byte for byte; hand-off constraints sourced the sign-off installation |
-| 1.1 (tag `v1.1`) | the tagged commit | all four configurations signed off in clean run 6, and `signoff run --release` passes on each; ID bits 7:0 give the revision (`0x02` in the eco revision); the eco top is a scripted edit of the routed base top; hand-off constraints with budgets and clock arrivals as numbers; pass loop budget corrected to the cycles at the pins |
+| 1.1 (tag `v1.1`) | 350446c | all four configurations signed off in clean run 6, and `signoff run --release` passes on each; ID bits 7:0 give the revision (`0x02` in the eco revision); the eco top is a scripted edit of the routed base top; hand-off constraints with budgets and clock arrivals as numbers; pass loop budget corrected to the cycles at the pins |
 
 ## Tools
 
