@@ -126,7 +126,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_STAMPS)/
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $$($(1)_STAMPS)/4_cts.sha: flow/$(1)/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_leaf.tcl \
-  flow/common/clock_branch.tcl flow/common/scan_restitch.tcl
+  flow/common/clock_branch.tcl flow/common/scan_restitch.tcl flow/common/hold_hops.tcl flow/common/asap7.mk
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/4_cts.sha
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 
@@ -180,7 +180,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # files of the partition's own that the common rules do not name
 $(sbe_partition_STAMPS)/2_2_floorplan_macro.sha: flow/sbe_partition/macro_plan.tcl
-$(sbe_partition_STAMPS)/5_1_grt.sha: flow/sbe_partition/route.mk flow/sbe_partition/grt_pre.tcl flow/sbe_partition/grt_post.tcl
+$(sbe_partition_STAMPS)/5_1_grt.sha: flow/sbe_partition/route.mk flow/sbe_partition/grt_pre.tcl flow/sbe_partition/grt_post.tcl \
+  flow/common/hold_hops.tcl
+# Last hold fixes on the routed partition, ahead of the filler cells. Each
+# class is repaired before routing with the margin that its measured drop
+# needs, and this stage mends the few endpoints beyond it.
+sbe_partition_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
+  ROUTE_ECO_SPLIT_LEAVES= ROUTE_ECO_EDGE_MARGIN=0
+$(sbe_partition_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
+  flow/sbe_partition/eco_access_risk.py
 $(sbe_partition_STAMPS)/6_final.sha: flow/sbe_partition/final_report.tcl
 
 # what CI runs on every landing
@@ -203,14 +211,16 @@ $(sbe_engine_STAMPS)/1_synth.sha: $(PARTITION_VIEWS)/sbe_partition.lef \
 $(sbe_engine_STAMPS)/3_1_place_gp_skip_io.sha: flow/sbe_engine/scan_stitch.tcl
 $(sbe_engine_STAMPS)/3_place.sha: flow/sbe_engine/report.tcl
 $(sbe_engine_STAMPS)/4_cts.sha: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl
-$(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_pre.tcl flow/sbe_engine/grt_post.tcl
+$(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_pre.tcl flow/sbe_engine/grt_post.tcl \
+  flow/common/hold_hops.tcl
 
-# Last fixes on the routed top, ahead of the filler cells (flow/sbe_engine/route_eco.tcl).
+# Last fixes on the routed top, ahead of the filler cells (flow/common/route_eco.tcl).
 # top-clean2 signed off 60.5 ps of clock slew at TT on one register of
 # clknet_leaf_2_core_clk, and hold 0.1 ps short at FF on one scan input;
 # flat timing found one partition-edge capture 0.8 ps short at FF.
-sbe_engine_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/sbe_engine/route_eco.tcl
-$(sbe_engine_STAMPS)/5_route.sha: flow/sbe_engine/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
+sbe_engine_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
+  ROUTE_ECO_SPLIT_LEAVES=clknet_leaf_2_core_clk ROUTE_ECO_EDGE_MARGIN=27
+$(sbe_engine_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
   flow/sbe_partition/eco_access_risk.py
 $(sbe_engine_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
 

@@ -7,8 +7,10 @@ resets, mode changes and the budgets. The table keeps each fault that could
 be shown with a failing case, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R14 come from the first review of the
 plan, R15 to R18 from a second reading, R19 to R22 from working the open
-cases through the specification while it was written, and R23 to R25 from a
-reading of release 1.0 as chip integration reads a hand-off. Bench runs are named
+cases through the specification while it was written, R23 to R25 from a
+reading of release 1.0 as chip integration reads a hand-off, R26 to R28
+from a reading of release 1.1, and R29 and R30 from the power breakdown and
+the review of the clock gates that followed it. Bench runs are named
 by their ``+test=`` argument (see the verification plan).
 
 Findings
@@ -222,6 +224,52 @@ Findings
        return into the output registers, not the cycle in which they drive
        the pins. It now gives 23 and 7, with the turnaround unchanged at 30.
      - the partition testbench, which requires 23 and 7 in every pass
+   * - R26
+     - Both levels repaired hold to 20 ps above the 8 ps uncertainty on
+       every endpoint, because the worst endpoint fell by 30 ps from global
+       to detailed routing. 3,189 of the 4,768 scan hops within one clock
+       leaf of a partition were buffered, and the engine held about 31,000
+       hold buffers, each toggling with functional data.
+     - medium
+     - The drop from the flow's estimate to sign-off's extraction at FF was
+       measured per endpoint and class. Scan hops within a leaf are left
+       out of the first repair and get a margin of 7 ps of their own, the
+       other classes the margin that their drop needs, and the partition
+       gets the top's stage of hold fixes on the routed database.
+     - ``scripts/hold_drop.tcl`` on release 1.1, and sign-off hold at FF of
+       both levels and revisions and flat timing in the recovery runs
+   * - R27
+     - The documents gave only power totals, so no recovery could be aimed
+       or judged.
+     - medium
+     - ``scripts/power_breakdown.py`` splits sign-off's own per-instance
+       power of a run by group and component and reconciles it with the
+       run's figures.
+     - the breakdowns of release 1.1 and of the recovery runs
+   * - R28
+     - About 187,000 instances were placed against the estimate of 108,000,
+       with hold buffers about a sixth of them.
+     - low
+     - The recovery record gives the counts beside release 1.1's.
+     - the recovery record
+   * - R29
+     - The state memory's two clock pins run in every cycle and draw
+       5.70 mW of a partition's 65.86 mW (1.345 pJ an edge), while its read
+       and write enables are high in 18 % of the workload's cycles.
+     - medium
+     - Each clock pin is gated with its port enable (specification, section
+       State memory).
+     - every bench run, sign-off's equivalence, gate-level simulation and
+       power of both revisions
+   * - R30
+     - With the read clock gated, the read data holds its last word where
+       the memory's model gave an unknown one, so a bench can no longer
+       show that no result uses the read data outside the cycle after a
+       read.
+     - medium
+     - The specification states that the design must not rely on that
+       word. No test covers it.
+     - open, not covered by a test
 
 Worked cases
 ------------

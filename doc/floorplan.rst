@@ -432,11 +432,43 @@ again against the built tree, and timing is repaired at both corners.
 Hold buffers
 ~~~~~~~~~~~~
 
-Both levels repair hold to a margin of 20 ps, because hold at FF fell by up
-to 30 ps from global to detailed routing. Most of the buffers sit on scan
-hops. At FF a hop from ``QN`` to ``SI`` of a neighbouring register is
-shorter than the hold time of ``SI`` and the margin, even within one clock
-leaf, and a hop between two leaves has their skew on top.
+Hold is repaired by class, each to the margin that its drop from the
+flow's estimate after global routing to sign-off's extraction at FF needs.
+The drop was measured per endpoint on the release 1.1 layouts
+(``scripts/hold_drop.tcl`` and ``scripts/hold_drop.py``, record in
+``runs/recovery_r12.rst``). The table gives the largest drop among
+endpoints whose estimated hold slack was under 40 ps, and the margin over
+the 8 ps uncertainty that each class is repaired to. A partition keeps
+6 ps more than its drop on every class but the scan hops within a leaf,
+because the top's flat timing reads hold inside a partition 4 to 6 ps
+worse than the partition alone.
+
+=========================== ============ ============ ========= =========
+class                       drop,        drop, top    margin,   margin,
+                            partition                 partition top
+=========================== ============ ============ ========= =========
+scan hop within a leaf      6.9 ps       5.9 ps       7 ps      7 ps
+scan hop between leaves     17.3 ps      25.3 ps      24 ps     26 ps
+SRAM input                  16.4 ps      16.7 ps      23 ps     18 ps
+partition edge              15.0 ps      21.8 ps      17 ps     22 ps
+other                       10.6 ps      17.8 ps      17 ps     18 ps
+=========================== ============ ============ ========= =========
+
+A scan hop within a leaf shares its launch and capture clock up to the
+leaf buffer, so it loses only what the estimate makes of the data wire and
+of the launch register's load. Its ``SI`` pin is left out of the first
+repair by a hold false path and repaired on its own afterwards
+(``flow/common/hold_hops.tcl``), with one ``HB1xp67`` (about 12 ps at FF,
+the smallest cell) where that is enough and ``HB4xp67`` (about 34 ps, the
+most delay for its area) otherwise. Hops between leaves lose their capture
+leaf's buffer delay once its net is routed, and SRAM inputs the estimate
+of the long broadcast nets that feed them. Those classes are given their
+margin as more hold uncertainty on the capture clock pins during the
+repair after global routing, which is taken off again before the database
+is written. The repair at the tree works on placement estimates to 8 ps
+only, since the repair after global routing adds what each class needs.
+Both levels then mend the endpoints still under 3 ps at FF on the routed
+database, in a stage before the filler cells (``flow/common/route_eco.tcl``).
 
 After the tree and the clock-leaf step, and ahead of the repair, the
 chains of each clock are therefore stitched again in the order of their

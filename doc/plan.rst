@@ -137,6 +137,17 @@ Each partition keeps one 64-bit word per spin in a ``fakeregfile_128x64``
 (one write port, one read port), addressed by local spin number. The word
 has no room for ``L_2``, which the top keeps in its position bank 3.
 
+The memory's read clock is gated with the state read enable and its write
+clock with the state write enable, with ``scan_en`` as the test enable of
+both gates. The memory draws its clock power on every edge, whether a port
+is enabled or not, and the enables are high in about 18 % of the cycles of
+the workload. Unlike the register gates of section Clock gates, these two
+follow the port enables alone, also in reset, because the memory holds no
+reset state. In functional mode the read data holds its last word through
+cycles without a read, where an ungated memory gives an unknown word. The
+design must not rely on that word, which the update unit shifts into its
+queues but never uses.
+
 =========== ======
 field       bits
 =========== ======
@@ -555,6 +566,13 @@ cells (31,772 before) with 4,505.9 um2 of standard cells, 56.6 % of the core
 with the SRAMs' 5,899 um2 (abstract areas). The pass grows from 538 to 542
 cycles, since the position transfer of a row group now follows its low-byte
 transfer.
+
+The partition RTL changed once more for release 1.2, for the power
+breakdown of release 1.1: the two clock gates of the state memory (section
+State memory). The memory's clock pins drew 5.70 mW of the partition's
+65.86 mW, at 1.345 pJ an edge on two pins. Both revisions take the change,
+so the base revision is built again and the eco revision is made again on
+it by its own script. The outline is unchanged.
 
 Late change: partially inelastic wall
 -------------------------------------

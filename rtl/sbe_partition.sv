@@ -163,6 +163,7 @@ module sbe_partition (
 
   sram_state u_state (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read          (state_read),
     .read_address  (state_read_address),
     .read_data     (state_read_data),

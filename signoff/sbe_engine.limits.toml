@@ -85,3 +85,15 @@ load_ff = 10
 figure = "step_turnaround_cycles"
 value = "bench_step_cycles - 4096 / bench_rows_per_cycle"
 max = 32
+
+# power and area recovery: at least 7 % less standard-cell area of the top's own
+# logic and 2 % less power of the engine on the workload at TT than release 1.1
+# (3,882.7 um2 and 292.56 mW in the base revision, 3,885.1 um2 and 292.62 mW in
+# the eco revision)
+[[goal]]
+figure = "cell_area_um2"
+max = 3600
+
+[[goal]]
+figure = "power_mw"
+max = 286.5

@@ -32,3 +32,14 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max = 18532
+
+# power and area recovery: at least 3.5 % less standard-cell area and 2 % less
+# power on the workload at TT than release 1.1 (5,604.7 um2 and 65.86 mW in the
+# base revision, 5,620.9 um2 and 65.87 mW in the eco revision)
+[[goal]]
+figure = "cell_area_um2"
+max = 5400
+
+[[goal]]
+figure = "power_mw"
+max = 64.5

@@ -40,6 +40,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 12
+# Scan hops within one clock leaf lose little more than the data wire's
+# estimate to routing, at most 6.9 ps near the limit in the partition and
+# 5.9 ps in the top, and are repaired to this margin alone (hold_hops.tcl).
+export LEAF_HOP_HOLD_MARGIN = 7
+export CTS_HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
 # finishing

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $::macro_clock_pins] && ![llength $leaves]} {
+if {[llength $::macro_clock_pins] + [llength $::macro_clock_gates] && ![llength $leaves]} {
   utl::error FLW 942 "no ungated leaf of the register tree found"
 }
 
@@ -102,6 +102,30 @@ foreach entry $::macro_clock_pins {
   }
 }
 
+# A macro clock gate hangs on the parent net of the nearest leaf, so that
+# the gate takes the place of a leaf buffer and the macro is clocked with
+# the registers. The gate is sized up to drive the macro's clock pin.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate $::macro_clock_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf x y inst
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      [$gate findITerm CLK] connect [$input getNet]
+    }
+  }
+  $gate swapMaster $gate_master
+  utl::info FLW 943 "[$gate getName] on [[[$gate findITerm CLK] getNet] getName] beside [$best getName]"
+}
+
 global_connect
 
 source $::env(PROJECT_ROOT)/flow/common/clock_leaf.tcl
@@ -112,7 +136,13 @@ source $::env(PROJECT_ROOT)/flow/common/scan_restitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
+leaf_hops_aside
+# Hold is repaired here only to a small margin, on placement estimates, and
+# to each class's own margin once the nets are routed globally.
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
+repair_leaf_hops $::env(LEAF_HOP_HOLD_MARGIN) cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -44,10 +44,10 @@ include $(LEVEL_DIR)/cts.mk
 include $(LEVEL_DIR)/route.mk
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
-# Hold at FF fell by up to 30 ps from global to detailed routing, where the
-# clock nets across the spine get their real wires, so hold is repaired
-# with 20 ps in hand, as in the partition.
-export HOLD_SLACK_MARGIN = 20
+# The hold margin of paths other than scan hops and partition edges
+# (grt_pre.tcl), whose hold at FF fell by up to 17.8 ps near the limit from
+# global routing to sign-off in the release 1.1 layout.
+export HOLD_SLACK_MARGIN = 18
 
 # The common corner lists add every macro view to both corners. The
 # partition has a view for each corner, so the fast list takes its own.

@@ -16,12 +16,11 @@ set_max_transition 320 [current_design]
 # clock runs through the top's register tree into the partition, and global
 # route over-estimates that tree's net capacitance by 10 to 35 %, so the
 # launch came 23 to 29 ps earlier once routed than in the repair's estimate.
-# Routed hold at FF fell from +20.0 ps (global route) to -4.5 ps on 37 such
-# endpoints (top-r16-final, top-signoff2). The repair here therefore takes
-# those capture pins with 15 ps more hold uncertainty than the clock's 8 ps;
-# grt_post.tcl takes it off again, so that no later stage and no written
-# constraint carries it.
-set ::partition_edge_margin 15.0
+# Near the limit the drop reached 21.8 ps in the release 1.1 layout
+# (runs/recovery_r12.rst), so those capture pins are repaired with 4 ps more
+# hold uncertainty than the flow's 18 ps margin gives; grt_post.tcl takes it
+# off again, so that no later stage and no written constraint carries it.
+set ::partition_edge_margin 4.0
 set ::partition_edge_clocks {}
 set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
 foreach pin [get_fanout -from $edge_sources -endpoints_only -flat] {
@@ -38,3 +37,10 @@ if {[llength $::partition_edge_clocks] < 100} {
 set_clock_uncertainty -hold [expr {8.0 + $::partition_edge_margin}] [get_pins $::partition_edge_clocks]
 utl::info FLW 991 "partition edge: [llength $::partition_edge_clocks] capture registers repaired with\
   $::partition_edge_margin ps more hold margin"
+
+# Scan hops between leaves lost up to 25.3 ps near the limit, since the
+# capture leaf's buffer is slower once its net is routed, and are repaired
+# with 8 ps more. Scan hops within a leaf have a margin of their own.
+source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
+class_margins_on 8.0 0.0
+leaf_hops_aside

@@ -30,7 +30,7 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 
 # repair margins, over the common ones
 # Detailed routing cost the update unit's lanes 12 ps of setup against the
-# global route, and hold at FF fell from 10 ps to 1.5 ps. The top sees a
-# block's hold 4 to 6 ps worse than the block alone.
+# global route. The hold margin is that of paths other than scan hops and
+# SRAM inputs (grt_pre.tcl).
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 17

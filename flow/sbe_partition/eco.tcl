@@ -210,9 +210,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # Timing repair runs on the start's extracted parasitics for the nets that
 # the edit left alone and on placement estimates for the touched nets.
 # Estimates from the incremental global route left most nets without wire
-# load here, 50 ps off at FF. The start's worst slacks are +21.3 ps (setup)
-# and +11.0 ps (hold), so margins below those repair only the paths that the
-# change made or touched.
+# load here, 50 ps off at FF. The start's worst setup slack was +21.3 ps, so
+# a setup margin below it repairs only the paths that the change made or
+# touched. The start's hold reaches down to a few ps, since each class is
+# repaired only to the margin that its routing needs, so hold is repaired at
+# the touched endpoints alone.
 set touched [touched_nets $block $start_insts $start_nets]
 estimate_parasitics -placement -spef_file $::env(OBJECTS_DIR)/eco_estimate.spef
 read_start_parasitics $::env(ECO_START)/6_final.spef $::env(OBJECTS_DIR)/eco_estimate.spef \
@@ -254,7 +256,7 @@ utl::info FLW 960 "eco: [llength $changed_clocks] changed registers repaired wit
   more setup margin, [llength $port_capture_clocks] of them capturing ports with $::env(ECO_HOLD_EXTRA) ps more hold margin"
 
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
 repair_hold_by_buffers $endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER_TARGET) $::env(ECO_HOLD_BUFFER) 16
 unset_clock_uncertainty -setup $changed_clocks

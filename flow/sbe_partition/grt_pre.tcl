@@ -6,38 +6,14 @@
 # the same way to 323.5 ps.
 set ::env(SLEW_MARGIN) 40
 
-# Hold margin of the registers that capture the partition's input ports.
-# Such a path is a short run from the port's pin to a register, and routing
-# takes more from its hold at FF than from a path between registers: sign-off
-# read -4.3 ps at FF from scan_in[0] into u_seq/pass_p[13] (the same clean
-# run) where the repair had kept the flow's 12 ps margin. Those capture pins
-# are repaired with 20 ps more hold uncertainty than the clock's 8 ps;
-# grt_post.tcl takes it off again, so that no later stage and no written
-# constraint carries it.
-set ::port_capture_margin 20.0
-set ::port_capture_clocks {}
-# The reset and the scan controls reach every register, so only the data
-# ports count here.
-set data_ports {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {core_rst_n scan_en scan_mode}} {
-    lappend data_ports $port
-  }
-}
-foreach pin [get_fanout -from $data_ports -endpoints_only -flat] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {![llength $cell]} {
-    continue
-  }
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock_pin]} {
-    lappend ::port_capture_clocks [get_full_name $clock_pin]
-  }
-}
-set ::port_capture_clocks [lsort -unique $::port_capture_clocks]
-if {[llength $::port_capture_clocks] < 100} {
-  utl::error FLW 992 "port capture: only [llength $::port_capture_clocks] registers found"
-}
-set_clock_uncertainty -hold [expr {8.0 + $::port_capture_margin}] [get_pins $::port_capture_clocks]
-utl::info FLW 993 "port capture: [llength $::port_capture_clocks] registers repaired with\
-  $::port_capture_margin ps more hold margin"
+# Hold margins by class, from the drop of each endpoint's hold at FF from
+# this stage's estimate to sign-off's extraction in the release 1.1 layout
+# (runs/recovery_r12.rst). Near the limit, the drop reached 6.9 ps on scan
+# hops within a leaf, 10.6 ps on other paths, 15.0 ps on port captures,
+# 16.4 ps on SRAM inputs and 17.3 ps on scan hops between leaves. All but
+# the hops within a leaf keep 6 ps more, because the top's flat timing reads
+# hold inside a partition 4 to 6 ps worse than the partition alone. The
+# flow's margin (17 ps, config.mk) serves the other paths and the ports.
+source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
+class_margins_on 7.0 6.0
+leaf_hops_aside

@@ -26,12 +26,9 @@ close $file
 exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $extract >@ stdout 2>@ stderr
 read_spef $::env(OBJECTS_DIR)/route_eco.spef
 
-# Clock leaves whose far sinks sign-off finds over the 60 ps clock slew
-# limit at TT get a second driver for their far half. top-clean2: 60.5 ps
-# at u_step_ctrl/pos_read on clknet_leaf_2_core_clk.
-set split_leaves {clknet_leaf_2_core_clk}
+# clock leaves split in two (ROUTE_ECO_SPLIT_LEAVES)
 set clock_buffer BUFx12f_ASAP7_75t_L
-foreach name $split_leaves {
+foreach name $::env(ROUTE_ECO_SPLIT_LEAVES) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 961 "route eco: no clock net $name"
@@ -61,27 +58,29 @@ foreach name $split_leaves {
 }
 
 # Hold of every endpoint to 3 ps at FF, and of the registers that capture
-# partition outputs to 27 ps more. This session times the partition through
-# its model with both corners loaded, and read +24.8 ps at FF on
-# u_part3/up_data[38] into g_port[3].data_held[38], where sign-off read
-# +10.4 ps and flat timing of both netlists -0.7 ps (top-clean2, top-fix1).
+# partition outputs to ROUTE_ECO_EDGE_MARGIN more (top only). This session
+# times the partition through its model with both corners loaded, and read
+# +24.8 ps at FF on u_part3/up_data[38] into g_port[3].data_held[38], where
+# sign-off read +10.4 ps and flat timing of both netlists -0.7 ps
+# (top-clean2, top-fix1).
 set hold_margin 3.0
-set edge_margin 27.0
 set hold_buffer BUFx2_ASAP7_75t_R
 set max_buffers 300
 set edge_clocks {}
-set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
-foreach pin [get_fanout -from $edge_sources -endpoints_only -flat] {
-  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-  if {[llength $clock_pin]} {
-    lappend edge_clocks [get_full_name $clock_pin]
+if {$::env(ROUTE_ECO_EDGE_MARGIN) > 0} {
+  set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+  foreach pin [get_fanout -from $edge_sources -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {[llength $clock_pin]} {
+      lappend edge_clocks [get_full_name $clock_pin]
+    }
   }
+  set edge_clocks [lsort -unique $edge_clocks]
+  if {[llength $edge_clocks] < 100} {
+    utl::error FLW 963 "route eco: only [llength $edge_clocks] partition-edge capture registers found"
+  }
+  set_clock_uncertainty -hold [expr {8.0 + $::env(ROUTE_ECO_EDGE_MARGIN)}] [get_pins $edge_clocks]
 }
-set edge_clocks [lsort -unique $edge_clocks]
-if {[llength $edge_clocks] < 100} {
-  utl::error FLW 963 "route eco: only [llength $edge_clocks] partition-edge capture registers found"
-}
-set_clock_uncertainty -hold [expr {8.0 + $edge_margin}] [get_pins $edge_clocks]
 set misses [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_margin]
 utl::info FLW 964 "route eco: [llength $misses] endpoints under $hold_margin ps of hold at FF"
@@ -103,8 +102,18 @@ foreach name $names {
   puts [format "route eco: %d hold buffers at %s, hold %.1f ps, setup %.1f ps" $count $name \
     [path_slack $pin min fast] [path_slack $pin max slow]]
 }
-unset_clock_uncertainty -hold [get_pins $edge_clocks]
+if {[llength $edge_clocks]} {
+  unset_clock_uncertainty -hold [get_pins $edge_clocks]
+}
 utl::info FLW 966 "route eco: $added hold buffers"
+
+# A stage that changed no cell keeps the routing as it is.
+if {$added == 0 && ![llength $::env(ROUTE_ECO_SPLIT_LEAVES)]} {
+  global_route -end_incremental
+  report_changes $block $start_insts $::env(REPORTS_DIR)/route_eco_changes.rpt
+  utl::info FLW 978 "route eco: no cell changed, routing kept"
+  return
+}
 
 # new cells placed among the locked others
 set locked {}
