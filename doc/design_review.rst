@@ -236,8 +236,9 @@ Findings
        out of the first repair and get a margin of 7 ps of their own, the
        other classes the margin that their drop needs, and the partition
        gets the top's stage of hold fixes on the routed database.
-     - ``scripts/hold_drop.tcl`` on release 1.1, and sign-off hold at FF of
-       both levels and revisions and flat timing in the recovery runs
+     - ``scripts/hold_drop.tcl`` on release 1.1, and sign-off hold at FF
+       of both partition revisions in clean run 7 (+6.7 ps, eco +6.0 ps);
+       the top's and flat timing are open (recovery record)
    * - R27
      - The documents gave only power totals, so no recovery could be aimed
        or judged.
@@ -251,7 +252,7 @@ Findings
        with hold buffers about a sixth of them.
      - low
      - The recovery record gives the counts beside release 1.1's.
-     - the recovery record
+     - the recovery record (partition: 36,902 placed against 39,691)
    * - R29
      - The state memory's two clock pins run in every cycle and draw
        5.70 mW of a partition's 65.86 mW (1.345 pJ an edge), while its read
@@ -260,7 +261,8 @@ Findings
      - Each clock pin is gated with its port enable (specification, section
        State memory).
      - every bench run, sign-off's equivalence, gate-level simulation and
-       power of both revisions
+       power of both partition revisions in clean run 7 (clock pins 1.04
+       mW against 5.70 mW)
    * - R30
      - With the read clock gated, the read data holds its last word where
        the memory's model gave an unknown one, so a bench can no longer

@@ -441,7 +441,9 @@ endpoints whose estimated hold slack was under 40 ps, and the margin over
 the 8 ps uncertainty that each class is repaired to. A partition keeps
 6 ps more than its drop on every class but the scan hops within a leaf,
 because the top's flat timing reads hold inside a partition 4 to 6 ps
-worse than the partition alone.
+worse than the partition alone. The top's partition-edge captures keep the
+15 ps more of release 1.1, because flat timing reads them about 11 ps worse
+than sign-off's timing through the partition's views.
 
 =========================== ============ ============ ========= =========
 class                       drop,        drop, top    margin,   margin,
@@ -450,7 +452,7 @@ class                       drop,        drop, top    margin,   margin,
 scan hop within a leaf      6.9 ps       5.9 ps       7 ps      7 ps
 scan hop between leaves     17.3 ps      25.3 ps      24 ps     26 ps
 SRAM input                  16.4 ps      16.7 ps      23 ps     18 ps
-partition edge              15.0 ps      21.8 ps      17 ps     22 ps
+partition edge              15.0 ps      21.8 ps      17 ps     33 ps
 other                       10.6 ps      17.8 ps      17 ps     18 ps
 =========================== ============ ============ ========= =========
 

@@ -130,3 +130,14 @@ part-clean6-release,sbe_partition,base,release,0.00395,0.0,0.010632,,0,18398.8,s
 part-eco-clean6-release,sbe_partition,eco,release,0.013136,0.0,0.009536,,0,18398.8,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 30 passed; record 19 of 19
 top-clean6-release,sbe_engine,base,release,0.043629,0.0,0.002915,,0,92490.9,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 30 passed; record 20 of 20
 top-eco-clean6-release,sbe_engine,eco,release,0.043024,0.0,0.003176,,0,92490.9,signoff run --release on 2985b3e with clean run 6's builds: SIGNOFF PASS 31 passed; record 20 of 20; frozen 7 of 7
+part-r12,sbe_partition,base,signoff,0.012501,0.0,0.00553,,0,18398.8,dev run of the release 1.2 flow with tree margin 17 ps and power recovery at global route: SIGNOFF FAIL on slew (716 pins over 320 ps at SS; power recovery) and record; cells 5390.9 um2 with 3054 hold buffers; power 60.85 mW
+top-r12a,sbe_engine,base,5_1_grt,0.0058,0.0,0.0140,,,,dev run on release 1.1 partition views with tree margin 18 ps and power recovery: cells 3584.2 um2 with 4761 hold buffers
+top-r12b,sbe_engine,base,5_1_grt,0.0048,0.0,0.0140,,,,as top-r12a with tree margin 8 ps: cells 3570.3 um2 with 4579 hold buffers
+ci-7961124,all,base,ci,,,,,,,.ci/run in a fresh clone of 7961124 with an empty HOME beside clean run 7: passed in 716 s
+part-r12c,sbe_partition,base,5_1_grt,0.0145,0.0,0.0121,,,,tree and global route of clean run 7's placed partition with the tree's hold margin at 4 ps in place of 8: cells 5392.3 um2 (5400.5 at 8 ps) with 2861 hold buffers; 1446 at the tree and 1415 after global routing
+top-r12c,sbe_engine,base,5_1_grt,0.0093,0.0,0.0100,,,,top-r12b's tree with power recovery then slew and setup repair after global routing: 381 slew buffers; cells 3669.9 um2
+part-clean7,sbe_partition,base,signoff,0.005005,0.0,0.006657,,0,18398.8,clean run 7 (fresh clone of 7961124): SIGNOFF FAIL on the cell area goal only (5400.5 um2 against 5400); 2978 hold buffers; power 60.93 mW; SLVT 15.7 %
+part-eco-clean7,sbe_partition,eco,signoff,-0.000845,-0.002117,0.006021,,0,18398.8,clean run 7: SIGNOFF FAIL on frozen (removed-cell list names release 1.1's place4404; place3724 removed now); setup -0.8 ps at 5 update-unit lane endpoints; cell area 5416.7 um2; power 60.94 mW; 227 added 67 removed 0 moved
+top-clean7,sbe_engine,base,5_route,,,,,,,clean run 7: the stage on the routed top stopped with 684 endpoints under 3 ps at FF (limit 300); cells 3492.2 um2 at global route
+top-r12d,sbe_engine,base,5_route,0.0099,0.0,0.0115,,,,top-clean7 built again from global routing in the clone with 15 ps more edge hold margin: the routed stage found 735 endpoints under 3 ps and stopped; cells 3493.8 um2 at global route
+top-r12e,sbe_engine,base,5_route,,,,,,,top-r12d's routed top with the routed stage allowed 1500 buffers: 1157 hold buffers; cells 3578.5 um2 before its incremental route

@@ -16,11 +16,15 @@ set_max_transition 320 [current_design]
 # clock runs through the top's register tree into the partition, and global
 # route over-estimates that tree's net capacitance by 10 to 35 %, so the
 # launch came 23 to 29 ps earlier once routed than in the repair's estimate.
-# Near the limit the drop reached 21.8 ps in the release 1.1 layout
-# (runs/recovery_r12.rst), so those capture pins are repaired with 4 ps more
-# hold uncertainty than the flow's 18 ps margin gives; grt_post.tcl takes it
-# off again, so that no later stage and no written constraint carries it.
-set ::partition_edge_margin 4.0
+# Near the limit the drop to sign-off reached 21.8 ps in the release 1.1
+# layout (runs/recovery_r12.rst), and flat timing reads these paths about
+# 11 ps worse than sign-off's timing through the partition's views
+# (top-clean2: +10.4 ps signed off, -0.7 ps flat). With 4 ps more than the
+# flow's 18 ps margin, the stage on the routed top found 684 endpoints short
+# of its margin (clean run 7), so the capture pins keep 15 ps more hold
+# uncertainty than the clock's 8 ps, as in release 1.1. grt_post.tcl takes
+# it off again, so that no later stage and no written constraint carries it.
+set ::partition_edge_margin 15.0
 set ::partition_edge_clocks {}
 set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
 foreach pin [get_fanout -from $edge_sources -endpoints_only -flat] {

@@ -17,7 +17,9 @@ specification (`doc/plan.rst`), the interface reference
 verification plan (`doc/verification.rst`) and the design review
 (`doc/design_review.rst`). Runs are recorded in `runs/`. The RTL was frozen
 (engine specification, section RTL freeze), with the partition outline
-fixed at 142.992 x 129.6 um, and changed once since for review item R16.
+fixed at 142.992 x 129.6 um, and changed since for review item R16 and,
+after release 1.1, for R29 (the clock gates of the partition's state
+memory).
 The late change is an eco revision made from the patches in `eco/`: the
 partially inelastic wall in the partition and the revision value in the
 top's ID register.
@@ -33,7 +35,9 @@ configurations are signed off in that one run: `sbe_partition` and
 afterwards (section Releases). Every figure of the partitions and of the
 base top equals clean run 5's. Timing rests on the typical-only SRAM
 views and, at the top, on the partition's abstract views, so every timing
-figure is an estimate.
+figure is an estimate. The two goal rows of release 1.2 also give clean
+run 7 (a fresh clone of commit 7961124, record in `runs/recovery_r12.rst`),
+which signed off neither level.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,11 +61,13 @@ figure is an estimate.
 | eco revision | at most 300 instances added or moved | partition: 224 added, 66 removed, 1 moved (eco_instances 225), 1,501 nets rerouted; top: 54 added, 36 removed, 0 moved, 638 nets rerouted | part-eco-clean6, top-eco-clean6 |
 | revision readable by software | ID differs between revisions | `0x5BE00001` base, `0x5BE00002` eco (ID bits 7:0 give the revision), read by each revision's bench | top-clean6, top-eco-clean6 |
 | power, workload at TT | no limit | partition 65.9 mW, top 292.6 mW (SRAM power assumed, an estimate) | part-clean6, top-clean6 |
+| cell area goal (release 1.2) | partition at most 5,400 um2, top's own cells at most 3,600 um2, both revisions | release 1.1: partition 5,604.7 (eco 5,620.9), top 3,882.7 (eco 3,885.1); clean run 7: partition 5,400.5 (missed by 0.5), eco partition 5,416.7 at layout (missed); top not built to the end (3,493.8 at global route in top-r12d) | part-clean6, top-clean6, part-clean7, part-eco-clean7, top-r12d |
+| power goal (release 1.2) | partition at most 64.5 mW, engine at most 286.5 mW, both revisions | release 1.1: partition 65.86 (eco 65.87), engine 292.56 (eco 292.62); clean run 7: partition 60.93 mW; engine not signed off | part-clean6, top-clean6, part-clean7 |
 
 ## Status
 
 Closed:
-- Specification, interface reference, review table (R1 to R25),
+- Specification, interface reference, review table (R1 to R30),
   bit-exact model with a property test of exact restore (268 restores).
 - RTL of both levels with exact checkpoint restore; bench with the
   `exact_restore` test, random-start reset tests and internal probes;
@@ -74,7 +80,7 @@ Closed:
   again with the touched nets.
 - `sbe_engine`, base revision: SIGNOFF PASS in clean runs 5 and 6, with no
   pending row. The scripted stage after detailed routing
-  (`flow/sbe_engine/route_eco.tcl`: one clock leaf split, 65 hold buffers
+  (now `flow/common/route_eco.tcl`: one clock leaf split, 65 hold buffers
   with 27 ps more margin at partition-edge captures) runs inside the flow.
 - `sbe_engine`, eco revision: SIGNOFF PASS in clean run 6. The eco
   revision reads `0x5BE00002` from ID, and the top's eco stage makes that
@@ -103,14 +109,49 @@ Closed:
   and netlist is the numbering of pin access points of six buffers that
   global routing's repair adds (`runs/top_database_bytes.rst`). No
   sign-off figure depends on it.
-- `make signoff` runs end to end from a fresh clone, with scan shift of
-  every level and revision, the four-state reset check, the clock-port
-  measurement and the target checks passing.
-- CI: 11 min 53 s (713 s) on commit 4dd0131 in a fresh clone with an
-  empty HOME, beside two release runs of 3 threads each; 10 min 35 s on
-  the release 1.0 commit with the machine otherwise idle.
+- Power breakdown by group and component from sign-off's own
+  per-instance power (`scripts/power_breakdown.py`, R27), and the hold
+  drop from the flow's estimate after global routing to sign-off's
+  extraction at FF, per endpoint and class (`scripts/hold_drop.tcl` and
+  `scripts/hold_drop.py`, R26), both on release 1.1 and recorded in
+  `runs/recovery_r12.rst`.
+- Hold repaired by class with the margin that each class's drop needs
+  (floorplan and budgets, section Hold buffers). Scan hops within a clock
+  leaf meet hold by themselves: in part-clean7 none of the 4,770 is
+  buffered (release 1.1: 3,189).
+- The state memory's two clocks are gated with their port enables (R29),
+  reviewed against the specification alone; its clock pins draw 1.04 mW
+  in part-clean7 against 5.70 mW.
+- `make signoff` ran end to end from a fresh clone of release 1.1's
+  commit, with scan shift of every level and revision, the four-state
+  reset check, the clock-port measurement and the target checks passing.
+- CI: 11 min 56 s (716 s) on commit 7961124 in a fresh clone with an
+  empty HOME, beside clean run 7; 11 min 53 s on 4dd0131 and 10 min 35 s
+  on the release 1.0 commit.
 
 Open:
+- Release 1.2 (hold, area and power recovery against the new goals) is
+  not signed off. Clean run 7 of commit 7961124 (`runs/recovery_r12.rst`)
+  signed off `sbe_partition` in every check but its cell area goal:
+  5,400.5 um2 against 5,400 (release 1.1: 5,604.7), with 2,978 hold
+  buffers (5,761) and 60.93 mW (65.86). The eco partition holds 5,416.7
+  um2 of cells. The eco partition also failed its frozen check (the list of
+  removed cells names release 1.1's base) and setup by 0.8 ps on five
+  update-unit paths. The top's build stopped in the stage on the routed
+  top, with 684 endpoints, nearly all partition-edge captures, short of
+  that stage's 300-buffer limit: the repair at the tree now works to 8 ps,
+  and the captures end at the margin of the repair after global routing,
+  from which routing takes up to 22 ps. Dev builds of the top from global
+  routing (top-r12d, top-r12e) are recorded beside the clean run. The
+  hand-off views and `doc/integration.rst` are still release 1.1's.
+- Power recovery by `repair_timing -recover_power` was tried and taken out
+  at both levels: it does not look at slew, and the slew repair after it
+  cost more area than the recovery saved (top: 3,669.9 um2 at global
+  route with it and the slew repair, 3,570.3 with it alone and 716-pin
+  slew misses in the partition's sign-off). No cell is sized down or
+  swapped to a higher threshold voltage for power in the current flow.
+- Review item R30: with the state memory's read clock gated, no bench can
+  show that no result uses the read data outside the cycle after a read.
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`),
   so it is an estimate. `signoff/pending` is empty.
