@@ -293,10 +293,11 @@ What failed or went unchecked
       FAIL  goals        3 of 4 items passed
               fail cell_area_um2: 5416.7 (at most 5400)
 
-  The frozen check's list of removed cells names the placement buffer of
+  The frozen check's list of removed cells named the placement buffer of
   release 1.1's base (``place4404``), and the new base removes
-  ``place3724`` in its place, so the list must be taken again from the new
-  base's ``eco_changes.rpt``. The eco stage repairs setup to 10 ps on its
+  ``u_update/place3724`` in its place. The list now names it, from the new
+  base's ``eco_changes.rpt``, and ``signoff run --only frozen`` on clean run
+  7's eco partition passed 7 of 7 with it. The eco stage repairs setup to 10 ps on its
   placement estimates, and five of the update unit's lane paths ended
   under zero by up to 0.8 ps.
 * The top, the eco top, flat timing, the clock-port measurement and the

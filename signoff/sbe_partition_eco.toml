@@ -59,10 +59,10 @@ except = [
   "u_update/_20372_", "u_update/_20373_", "u_update/_20374_", "u_update/_20375_",
   "u_update/_20376_", "u_update/_20377_", "u_update/_20378_", "u_update/_20379_",
   "u_update/_20380_", "u_update/_20381_", "u_update/_20382_", "u_update/_20383_",
-  # buffer of field_select[5]'s load tree, sized up by the repair and moved by the legalizer
-  "place4404"
+  # buffer of the old select's load tree, removed with it
+  "u_update/place3724"
 ]
-reason = "the two wall code registers are new sinks of a leaf of the free-running clock tree, and the 66 cells of the old momentum select of state_write_data[47:32] and [15:0] are removed once the new select leaves them without loads; the setup repair of the changed registers' paths sizes up one buffer of the base (place4404, BUFx3 to BUFx4f), which the legalizer then moves (names of the base netlist of the clean make signoff run, reports/eco_changes.rpt)"
+reason = "the two wall code registers are new sinks of a leaf of the free-running clock tree, and the 66 cells of the old momentum select of state_write_data[47:32] and [15:0] are removed once the new select leaves them without loads; one buffer of the base that drove only that select (u_update/place3724) goes with it, and the setup repair sizes up one more (u_update/place4477, BUFx6f to BUFx8) in place (names of the base netlist of clean run 7, reports/eco_changes.rpt)"
 
 [[goal]]
 figure = "eco_instances"

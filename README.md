@@ -135,9 +135,10 @@ Open:
   signed off `sbe_partition` in every check but its cell area goal:
   5,400.5 um2 against 5,400 (release 1.1: 5,604.7), with 2,978 hold
   buffers (5,761) and 60.93 mW (65.86). The eco partition holds 5,416.7
-  um2 of cells. The eco partition also failed its frozen check (the list of
-  removed cells names release 1.1's base) and setup by 0.8 ps on five
-  update-unit paths. The top's build stopped in the stage on the routed
+  um2 of cells. The eco partition also failed its frozen check, whose list of
+  removed cells named release 1.1's base (now corrected: `--only frozen`
+  passes 7 of 7 on clean run 7's eco partition), and setup by 0.8 ps on
+  five update-unit paths. The top's build stopped in the stage on the routed
   top, with 684 endpoints, nearly all partition-edge captures, short of
   that stage's 300-buffer limit: the repair at the tree now works to 8 ps,
   and the captures end at the margin of the repair after global routing,
