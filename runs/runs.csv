@@ -141,3 +141,4 @@ part-eco-clean7,sbe_partition,eco,signoff,-0.000845,-0.002117,0.006021,,0,18398.
 top-clean7,sbe_engine,base,5_route,,,,,,,clean run 7: the stage on the routed top stopped with 684 endpoints under 3 ps at FF (limit 300); cells 3492.2 um2 at global route
 top-r12d,sbe_engine,base,5_route,0.0099,0.0,0.0115,,,,top-clean7 built again from global routing in the clone with 15 ps more edge hold margin: the routed stage found 735 endpoints under 3 ps and stopped; cells 3493.8 um2 at global route
 top-r12e,sbe_engine,base,5_route,,,,,,,top-r12d's routed top with the routed stage allowed 1500 buffers: 1157 hold buffers; cells 3578.5 um2 before its incremental route
+ci-3bf32a5,all,base,ci,,,,,,,.ci/run in a fresh clone of 3bf32a5 with an empty HOME beside the dev top build: passed in 792 s

@@ -125,9 +125,10 @@ Closed:
 - `make signoff` ran end to end from a fresh clone of release 1.1's
   commit, with scan shift of every level and revision, the four-state
   reset check, the clock-port measurement and the target checks passing.
-- CI: 11 min 56 s (716 s) on commit 7961124 in a fresh clone with an
-  empty HOME, beside clean run 7; 11 min 53 s on 4dd0131 and 10 min 35 s
-  on the release 1.0 commit.
+- CI: 13 min 12 s (792 s) on commit 3bf32a5 and 11 min 56 s (716 s) on
+  7961124, each in a fresh clone with an empty HOME beside dev or clean
+  runs; 10 min 35 s on the release 1.0 commit with the machine otherwise
+  idle.
 
 Open:
 - Release 1.2 (hold, area and power recovery against the new goals) is
