@@ -130,7 +130,7 @@ Coupling load stream
 
 A load is armed by writing ``CTRL.ARM``, which clears the beat counter.
 ``cpl_ready`` is high while a load is armed, fewer than 2,048 beats have been
-taken, no run is going and the core is not in reset. It comes from a register
+taken and the core is not in reset. It comes from a register
 gated by the synchronized core reset, so it falls in the cycle in which the
 reset acts. A beat is taken in a cycle in which ``cpl_valid`` and
 ``cpl_ready`` are both high, and a skid buffer of two beats absorbs the
@@ -157,40 +157,43 @@ addresses. Another size or an unmapped address gets a two-cycle ERROR
 response. A write to a read-only register is ignored and answered OKAY.
 Configuration registers live in the fabric domain and answer with no wait
 state. Registers marked "core" are reached through the clock-domain bridge,
-which holds ``ahb_hreadyout`` low for about 4 to 8 fabric cycles. While the
+which holds ``ahb_hreadyout`` low for 4 to 8 fabric cycles. While the
 synchronized core reset is active in the fabric domain, a transfer to a
 "core" register gets ERROR.
 
-================ ======= ====== ================================================================
-address          name    access function
-================ ======= ====== ================================================================
-``0x000``        ID      RO     ``0x5BE00001`` (base revision) or ``0x5BE00002`` (eco revision)
-``0x004``        CTRL    WO     bit 0 START, bit 1 ARM (core); reads 0
-``0x008``        STATUS  RO     bit 0 BUSY, bit 1 DONE, bit 2 ARMED, bit 3 LOADED, bit 4 CORE_RESET
-``0x00C``        IRQ     RW1C   bit 0 done pending
-``0x010``        IRQ_EN  RW     bit 0 enables ``irq_done``
-``0x020``        CONFIG  RW     bits 15:0 become ``cfg_word`` (bit 0 discrete mode, 15:14 wall code)
-``0x024``        A0      RW     ``a0``, 16 bits
-``0x028``        C0      RW     ``c0``, 16 bits
-``0x02C``        DT_INIT RW     initial time step, 16 bits
-``0x030``        DT_MIN  RW     minimum time step, 16 bits
-``0x034``        DT_MAX  RW     maximum time step, 16 bits
-``0x038``        GROW    RW     accepts before the step doubles, 8 bits (0 never grows)
-``0x03C``        TOL     RW     energy tolerance in ``2E`` units, 20 bits unsigned
-``0x040``        PASSES  RW     step passes of a run, 16 bits
-``0x044``        PSHIFT  RW     pump index shift, 5 bits
-``0x048``        SEED    RW     initial position seed, 32 bits
-``0x080``        NPASS   core   passes made in the current or last run, final pass included, 17 bits
-``0x084``        NACC    core   normal passes accepted, 17 bits
-``0x088``        NREJ    core   passes rejected, 17 bits
-``0x08C``        ELAST   core   ``2E`` of the last judged state, sign-extended
-``0x090``        EBEST   core   bits 19:0 best ``2E`` (sign-extended to bit 23), bits 31:24 improvement count
-``0x094``        CKDT    core   time step that produced the checkpoint
-``0x098``        CKTIME  core   simulated time of the checkpoint
-``0x0C0-0x0FC``  BEST    core   best vector; word ``w`` bit ``b`` is 1 where spin ``32w + b`` is negative
-``0x400-0x7FC``  PUMP    core   pump entry ``n`` at ``0x400 + 4n``, ``a(t)`` in bits 15:0; idle only
-``0x800-0x9FC``  POS     core   positions of the checkpoint, spins ``4m`` to ``4m+3`` in word ``m``, 8 bits each from bit 0; idle only
-================ ======= ====== ================================================================
+================ ======= ======== ================================================================
+address          name    access   function
+================ ======= ======== ================================================================
+``0x000``        ID      RO       ``0x5BE00001`` (base revision) or ``0x5BE00002`` (eco revision)
+``0x004``        CTRL    WO       bit 0 START, bit 1 ARM (core), other bits ignored; reads 0
+``0x008``        STATUS  RO       bit 0 BUSY, bit 1 DONE, bit 2 ARMED, bit 3 LOADED, bit 4 CORE_RESET
+``0x00C``        IRQ     RW1C     bit 0 done pending
+``0x010``        IRQ_EN  RW       bit 0 enables ``irq_done``
+``0x020``        CONFIG  RW       bits 15:0 become ``cfg_word`` (bit 0 discrete mode, 15:14 wall code)
+``0x024``        A0      RW       ``a0``, 16 bits
+``0x028``        C0      RW       ``c0``, 16 bits
+``0x02C``        DT_INIT RW       initial time step, 16 bits
+``0x030``        DT_MIN  RW       minimum time step, 16 bits
+``0x034``        DT_MAX  RW       maximum time step, 16 bits
+``0x038``        GROW    RW       accepts before the step doubles, 8 bits (0 never grows)
+``0x03C``        TOL     RW       energy tolerance in ``2E`` units, 20 bits unsigned
+``0x040``        PASSES  RW       step passes of a run, 16 bits
+``0x044``        PSHIFT  RW       pump index shift, 5 bits
+``0x048``        SEED    RW       initial position seed, 32 bits
+``0x080``        NPASS   RO, core passes made in the current or last run, final pass included, 17 bits
+``0x084``        NACC    RO, core normal passes accepted, 17 bits
+``0x088``        NREJ    RO, core passes rejected, 17 bits
+``0x08C``        ELAST   RO, core ``2E`` of the last judged state, sign-extended
+``0x090``        EBEST   RO, core bits 19:0 best ``2E`` (sign-extended to bit 23), bits 31:24 improvement count
+``0x094``        CKDT    RO, core time step that produced the checkpoint
+``0x098``        CKTIME  RO, core simulated time of the checkpoint
+``0x0C0-0x0FC``  BEST    RO, core best vector; word ``w`` bit ``b`` is 1 where spin ``32w + b`` is negative
+``0x400-0x7FC``  PUMP    core     pump entry ``n`` at ``0x400 + 4n``, ``a(t)`` in bits 15:0, bits 31:16 written as 0; idle only
+``0x800-0x9FC``  POS     RO, core positions of the checkpoint, spins ``4m`` to ``4m+3`` in word ``m``, 8 bits each from bit 0; idle only
+================ ======= ======== ================================================================
+
+A run clears NPASS, NACC, NREJ, ELAST, CKDT and CKTIME and sets EBEST to
+0x0007FFFF when it begins, after any wait for its load.
 
 Configuration reset values: A0 ``0x8000``, C0 ``0x0400``, DT_INIT
 ``0x2000``, DT_MIN ``0x0100``, DT_MAX ``0x8000``, GROW 8, TOL 0, PASSES 100,
@@ -216,25 +219,31 @@ flags. Each bit is synchronized on its own, so the bits of one read may come
 from different core cycles. BUSY is high from a taken START to done, DONE
 from done to the next START, ARMED while a load is armed, LOADED from the
 end of a load to the next ARM or core reset, and CORE_RESET while the core
-reset is active in the fabric domain.
+reset is active in the fabric domain. A STATUS read addressed after a START
+write has completed shows BUSY set and DONE clear, and one after an ARM write
+ARMED set and LOADED clear.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-=============================================== =====================================================================
-case                                            outcome
-=============================================== =====================================================================
-START while a run is going                      ERROR, the run continues
-START while a load is armed and unfinished      OKAY; the configuration is taken now, the run waits for the load to finish
-START while coupling writes are still in flight the run begins once the last write has passed the partition's input register
-configuration write while START is crossing     held with ``ahb_hreadyout`` low until the core has taken the configuration
-configuration write during a run                OKAY; it applies to the next run
-ARM while a run is going                        ERROR
-PUMP read or write while a run is going         ERROR
-POS read while a run is going                   ERROR
-BEST, EBEST or counters read during a run       OKAY; BEST may change between words (see below)
-beat offered while ``cpl_ready`` is low         not taken; the source holds it
-=============================================== =====================================================================
+A run is going from a taken START to done, its wait for a load included
+(STATUS.BUSY).
+
+======================================================================== =====================================================================
+case                                                                     outcome
+======================================================================== =====================================================================
+START while a run is going                                               ERROR, the run continues
+START while a load is armed and unfinished                               OKAY; the configuration is taken now, the run waits for the load to finish; only the end of the load or a core reset ends the wait
+START while coupling writes are still in flight                          the run begins once the last write has passed the partition's input register
+configuration write while START is crossing                              held with ``ahb_hreadyout`` low until the core has taken the configuration
+configuration write during a run                                         OKAY; it applies to the next run
+ARM while a run is going                                                 ERROR
+PUMP read or write while a run is going                                  ERROR
+POS read or write while a run is going                                   ERROR
+BEST, EBEST or counters read during a run                                OKAY; BEST may change between words (see below)
+beat offered while ``cpl_ready`` is low                                  not taken; the source holds it
+IRQ cleared in the cycle in which a done event reaches the fabric domain IRQ stays set
+======================================================================== =====================================================================
 
 A run takes its configuration (CONFIG, A0, C0, the time steps, GROW, TOL,
 PASSES, PSHIFT and SEED) when the START request reaches the core, before the
@@ -267,14 +276,14 @@ handshake round.
 =================== ==================================================================================
 reset alone         effect
 =================== ==================================================================================
-``core_rst_n``      run aborted, load disarmed, counters and flags cleared, partitions reset through their registered copy; ``cpl_ready`` low from the acting edge; "core" AHB transfers get ERROR; configuration registers keep their values
-``fab_rst_n``       configuration, IRQ and IRQ_EN to reset values, ``ahb_hreadyout`` high and ``irq_done`` low; a run in progress continues; a transfer that crossed and is outstanding is dropped on both sides
+``core_rst_n``      run aborted, load disarmed, NPASS, NACC, NREJ, ELAST, CKDT and CKTIME 0, EBEST 0x0007FFFF, flags cleared, coupling and pump memories kept; BEST is valid only once EBEST's count is non-zero; partitions reset through their registered copy; ``cpl_ready`` low from the acting edge; "core" AHB transfers get ERROR; configuration registers keep their values
+``fab_rst_n``       configuration, IRQ and IRQ_EN to reset values, ``ahb_hreadyout`` high except in the ERROR response below and ``irq_done`` low; a run in progress continues; a transfer that crossed and is outstanding is dropped on both sides
 =================== ==================================================================================
 
-An AHB address phase that selects the engine while its fabric-side reset is
-still active (``ahb_hsel``, a non-idle ``ahb_htrans`` and ``ahb_hready``) is
-remembered, and its data phase, in the first cycle after the reset, gets the
-two-cycle ERROR response. A write cannot then be lost with an OKAY.
+Every AHB address phase that selects the engine while its fabric-side reset
+is active (``ahb_hsel``, a non-idle ``ahb_htrans`` and ``ahb_hready``) gets
+the two-cycle ERROR response, also one taken in the reset's last cycle, whose
+data phase falls after the reset. A write cannot then be lost with an OKAY.
 
 Test
 ----

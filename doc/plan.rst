@@ -302,7 +302,7 @@ End of a run
 
 A run makes ``passes`` step passes, counting initial, normal and restore
 passes alike, then one final pass. The final pass is whatever pass would come
-next (normal or restore). It judges the last written state, or after a
+next (normal or restore, or the initial pass when ``passes`` is 0). It judges the last written state, or after a
 reject the checkpoint again, and its decision counts like any other (counters,
 limit, checkpoint time and step, best vector). The state it writes is never
 read. ``done`` then rises and the engine

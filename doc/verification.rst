@@ -773,9 +773,7 @@ Not covered
 
 The runs above leave the wall code in CONFIG bits 15:14 at 0, because the
 base revision ignores it. The eco revision's run covers it (see Late change
-below). Scan is held off, and ``scan_out`` is not judged in functional mode. Pump contents are not relied on
-across a core reset, because the specification does not say whether a core
-reset keeps them, and the bench writes the pump again after each one.
+below). Scan is held off, and ``scan_out`` is not judged in functional mode.
 
 Own checks
 ----------
