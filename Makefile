@@ -188,7 +188,7 @@ $(sbe_partition_STAMPS)/5_1_grt.sha: flow/sbe_partition/route.mk flow/sbe_partit
 sbe_partition_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
   ROUTE_ECO_SPLIT_LEAVES= ROUTE_ECO_EDGE_MARGIN=0
 $(sbe_partition_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
-  flow/sbe_partition/eco_access_risk.py
+  flow/sbe_partition/eco_access_risk.py flow/common/hold_hops.tcl
 $(sbe_partition_STAMPS)/6_final.sha: flow/sbe_partition/final_report.tcl
 
 # what CI runs on every landing
@@ -221,7 +221,7 @@ $(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_p
 sbe_engine_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
   ROUTE_ECO_SPLIT_LEAVES=clknet_leaf_2_core_clk ROUTE_ECO_EDGE_MARGIN=27
 $(sbe_engine_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
-  flow/sbe_partition/eco_access_risk.py
+  flow/sbe_partition/eco_access_risk.py flow/common/hold_hops.tcl
 $(sbe_engine_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl
 
 # the merge takes the partition's GDS, so a new partition layout streams the top again
@@ -488,6 +488,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -j 1 -C $(ECO_WORK) -f $(FLOW_HOME)/Mak
   ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=10 \
   ECO_SETUP_EXTRA=30 \
+  ECO_TOUCHED_SETUP_EXTRA=15 \
   ECO_HOLD_EXTRA=30 \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
   ECO_HOLD_BUFFER_TARGET=30

@@ -441,9 +441,11 @@ endpoints whose estimated hold slack was under 40 ps, and the margin over
 the 8 ps uncertainty that each class is repaired to. A partition keeps
 6 ps more than its drop on every class but the scan hops within a leaf,
 because the top's flat timing reads hold inside a partition 4 to 6 ps
-worse than the partition alone. The top's partition-edge captures keep the
-15 ps more of release 1.1, because flat timing reads them about 11 ps worse
-than sign-off's timing through the partition's views.
+worse than the partition alone. The top's partition-edge captures keep
+34 ps more: the stage on the routed top wants 3 ps over 27 ps more hold
+uncertainty there, because flat timing reads them about 11 ps worse than
+sign-off's timing through the partition's views and that stage's session
+14 ps better than sign-off, and routing takes up to 22 ps of it.
 
 =========================== ============ ============ ========= =========
 class                       drop,        drop, top    margin,   margin,
@@ -452,7 +454,7 @@ class                       drop,        drop, top    margin,   margin,
 scan hop within a leaf      6.9 ps       5.9 ps       7 ps      7 ps
 scan hop between leaves     17.3 ps      25.3 ps      24 ps     26 ps
 SRAM input                  16.4 ps      16.7 ps      23 ps     18 ps
-partition edge              15.0 ps      21.8 ps      17 ps     33 ps
+partition edge              15.0 ps      21.8 ps      17 ps     52 ps
 other                       10.6 ps      17.8 ps      17 ps     18 ps
 =========================== ============ ============ ========= =========
 
@@ -460,15 +462,24 @@ A scan hop within a leaf shares its launch and capture clock up to the
 leaf buffer, so it loses only what the estimate makes of the data wire and
 of the launch register's load. Its ``SI`` pin is left out of the first
 repair by a hold false path and repaired on its own afterwards
-(``flow/common/hold_hops.tcl``), with one ``HB1xp67`` (about 12 ps at FF,
-the smallest cell) where that is enough and ``HB4xp67`` (about 34 ps, the
-most delay for its area) otherwise. Hops between leaves lose their capture
+(``flow/common/hold_hops.tcl``). Hops between leaves lose their capture
 leaf's buffer delay once its net is routed, and SRAM inputs the estimate
 of the long broadcast nets that feed them. Those classes are given their
 margin as more hold uncertainty on the capture clock pins during the
 repair after global routing, which is taken off again before the database
 is written. The repair at the tree works on placement estimates to 8 ps
 only, since the repair after global routing adds what each class needs.
+
+Each endpoint short of its margin gets the kit's delay cells by need, not
+the resizer's buffers: the smallest of ``HB1xp67`` to ``HB4xp67`` (about
+11, 19, 27 and 34 ps at FF) that covers what it still needs, and another
+while it stays short, up to four. The platform bars these cells from the
+resizer, whose hold repair strings one buffer type (``BUFx2``) whatever the
+need. A delay cell costs setup about three times the hold it gives (40 to
+104 ps at SS), a buffer less than twice, so an endpoint whose setup slack
+over the flow's setup margin is under four times its need, and an input
+port, is left to the resizer's buffers, which run after the delay cells.
+A cell that leaves setup under the margin is taken out again.
 Both levels then mend the endpoints still under 3 ps at FF on the routed
 database, in a stage before the filler cells (``flow/common/route_eco.tcl``).
 

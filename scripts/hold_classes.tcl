@@ -2,8 +2,8 @@
 #          openroad -no_init -no_splash -threads 1 -exit scripts/hold_classes.tcl
 #
 # A hold buffer is an instance named hold<N>, the name that the resizer's
-# hold repair gives (RSZ-0032), cts_hop_<N> and grt_hop_<N> from the repair of
-# scan hops within a clock leaf (flow/common/hold_hops.tcl), or route_hold_<N>
+# hold repair gives (RSZ-0032), cts_hop_<N>, grt_hop_<N>, cts_hold_<N> and
+# grt_hold_<N> from the repair by need (flow/common/hold_hops.tcl), or route_hold_<N>
 # from the top's route eco
 # stage, on a master with one input and one output. The resizer puts a
 # buffer into the module of its load, so hold<N> may carry a hierarchical
@@ -59,7 +59,7 @@ proc single_pins {inst} {
 }
 
 proc is_hold {inst} {
-  return [regexp {(^|/)hold[0-9]+$|^route_hold_[0-9]+$|(^|/)(cts|grt)_hop_[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)hold[0-9]+$|^route_hold_[0-9]+$|(^|/)(cts|grt)_(hop|hold)_[0-9]+$} [$inst getName]]
 }
 
 proc is_plain_buffer {inst} {

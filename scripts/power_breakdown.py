@@ -23,7 +23,7 @@ PHYSICAL_CLASS = re.compile(r"^CORE (SPACER|WELLTAP|ENDCAP)|^ENDCAP")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # is_hold of scripts/hold_classes.tcl, plus the eco's wall_hold_<N>
-HOLD_NAME = re.compile(r"(^|/)(hold[0-9]+|wall_hold_[0-9]+|(cts|grt)_hop_[0-9]+)$|^route_hold_[0-9]+$")
+HOLD_NAME = re.compile(r"(^|/)(hold[0-9]+|wall_hold_[0-9]+|(cts|grt)_(hop|hold)_[0-9]+)$|^route_hold_[0-9]+$")
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PARTS = ("internal", "switching", "leakage", "total")

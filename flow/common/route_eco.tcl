@@ -2,6 +2,7 @@
 # repairs of the flow work on estimates; this stage times the routed wires
 # and mends what sign-off would still find. Only new cells move.
 source $::env(PROJECT_ROOT)/flow/sbe_partition/eco_procs.tcl
+source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -64,7 +65,6 @@ foreach name $::env(ROUTE_ECO_SPLIT_LEAVES) {
 # sign-off read +10.4 ps and flat timing of both netlists -0.7 ps
 # (top-clean2, top-fix1).
 set hold_margin 3.0
-set hold_buffer BUFx2_ASAP7_75t_R
 set max_buffers 300
 set edge_clocks {}
 if {$::env(ROUTE_ECO_EDGE_MARGIN) > 0} {
@@ -87,21 +87,8 @@ utl::info FLW 964 "route eco: [llength $misses] endpoints under $hold_margin ps 
 if {[llength $misses] > $max_buffers} {
   utl::error FLW 965 "route eco: [llength $misses] hold endpoints, more than $max_buffers"
 }
-set names [lmap path $misses {get_full_name [get_property $path endpoint]}]
-set added 0
-foreach name $names {
-  set pin [get_pins $name]
-  for {set count 0} {$count < 4} {incr count} {
-    if {[path_slack $pin min fast] >= $hold_margin || [path_slack $pin max slow] < 20.0} {
-      break
-    }
-    incr added
-    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-      -buffer_name route_hold_$added -net_name route_hold_net_$added
-  }
-  puts [format "route eco: %d hold buffers at %s, hold %.1f ps, setup %.1f ps" $count $name \
-    [path_slack $pin min fast] [path_slack $pin max slow]]
-}
+set added [repair_hold_by_need $hold_margin route hold 20.0 \
+  [lmap path $misses {get_property $path endpoint}]]
 if {[llength $edge_clocks]} {
   unset_clock_uncertainty -hold [get_pins $edge_clocks]
 }

@@ -515,7 +515,7 @@ leaf_hops_aside
 # Hold is repaired here only to a small margin, on placement estimates, and
 # to each class's own margin once the nets are routed globally.
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
-repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing_by_need cts -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_leaf_hops $::env(LEAF_HOP_HOLD_MARGIN) cts
 detailed_placement
 check_placement -verbose

@@ -19,12 +19,14 @@ set_max_transition 320 [current_design]
 # Near the limit the drop to sign-off reached 21.8 ps in the release 1.1
 # layout (runs/recovery_r12.rst), and flat timing reads these paths about
 # 11 ps worse than sign-off's timing through the partition's views
-# (top-clean2: +10.4 ps signed off, -0.7 ps flat). With 4 ps more than the
-# flow's 18 ps margin, the stage on the routed top found 684 endpoints short
-# of its margin (clean run 7), so the capture pins keep 15 ps more hold
-# uncertainty than the clock's 8 ps, as in release 1.1. grt_post.tcl takes
-# it off again, so that no later stage and no written constraint carries it.
-set ::partition_edge_margin 15.0
+# (top-clean2: +10.4 ps signed off, -0.7 ps flat). The stage on the routed
+# top wants 3 ps over 27 ps more hold uncertainty there; with the tree
+# repairing to 8 ps only, a margin of 15 ps here left 684 endpoints short of
+# it (clean run 7). The capture pins keep 34 ps more hold uncertainty than
+# the clock's 8 ps, the 30 ps that the routed stage wants plus the 22 ps
+# that routing takes, less this stage's 18 ps. grt_post.tcl takes it off
+# again, so that no later stage and no written constraint carries it.
+set ::partition_edge_margin 34.0
 set ::partition_edge_clocks {}
 set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
 foreach pin [get_fanout -from $edge_sources -endpoints_only -flat] {
@@ -48,3 +50,4 @@ utl::info FLW 991 "partition edge: [llength $::partition_edge_clocks] capture re
 source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
 class_margins_on 8.0 0.0
 leaf_hops_aside
+hold_by_need_at_grt

@@ -17,3 +17,4 @@ set ::env(SLEW_MARGIN) 40
 source $::env(PROJECT_ROOT)/flow/common/hold_hops.tcl
 class_margins_on 7.0 6.0
 leaf_hops_aside
+hold_by_need_at_grt
