@@ -248,18 +248,37 @@ foreach entry $changed_flops {
 if {[llength $changed_clocks] != $::env(ECO_REGISTER_COUNT)} {
   utl::error FLW 959 "eco: [llength $changed_clocks] changed registers, not $::env(ECO_REGISTER_COUNT)"
 }
+# Registers behind touched nets keep ECO_TOUCHED_SETUP_EXTRA ps more setup
+# uncertainty. In clean run 7 the repair left five of the update unit's lane
+# paths from issue_select at its 10 ps margin on these estimates, and
+# sign-off read them at -0.8 ps.
+set touched_clocks {}
+foreach pin $endpoints {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {[llength $clock_pin] && [lsearch -exact [lmap c $changed_clocks {get_full_name $c}] [get_full_name $clock_pin]] < 0} {
+    lappend touched_clocks [get_full_name $clock_pin]
+  }
+}
+set touched_clocks [lsort -unique $touched_clocks]
+if {[llength $touched_clocks]} {
+  set_clock_uncertainty -setup [expr {25.0 + $::env(ECO_TOUCHED_SETUP_EXTRA)}] [get_pins $touched_clocks]
+}
 set_clock_uncertainty -setup [expr {25.0 + $::env(ECO_SETUP_EXTRA)}] $changed_clocks
 if {[llength $port_capture_clocks]} {
   set_clock_uncertainty -hold [expr {8.0 + $::env(ECO_HOLD_EXTRA)}] $port_capture_clocks
 }
 utl::info FLW 960 "eco: [llength $changed_clocks] changed registers repaired with $::env(ECO_SETUP_EXTRA) ps\
-  more setup margin, [llength $port_capture_clocks] of them capturing ports with $::env(ECO_HOLD_EXTRA) ps more hold margin"
+  more setup margin, [llength $port_capture_clocks] of them capturing ports with $::env(ECO_HOLD_EXTRA) ps more hold\
+  margin; [llength $touched_clocks] registers behind touched nets with $::env(ECO_TOUCHED_SETUP_EXTRA) ps more setup margin"
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
 repair_hold_by_buffers $endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER_TARGET) $::env(ECO_HOLD_BUFFER) 16
 unset_clock_uncertainty -setup $changed_clocks
+if {[llength $touched_clocks]} {
+  unset_clock_uncertainty -setup [get_pins $touched_clocks]
+}
 if {[llength $port_capture_clocks]} {
   unset_clock_uncertainty -hold $port_capture_clocks
 }
