@@ -69,7 +69,8 @@
       "+test=resets +phase_ps=3590 +seed=7 +first_reset=fabric +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +phase_ps=2630 +seed=8 +core_period_ns=1.25 +first_reset=overlap +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets +phase_ps=990 +seed=10 +first_reset=together +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=exact_restore +phase_ps=1490 +seed=11"
+      "+test=exact_restore +phase_ps=1490 +seed=11",
+      "+test=tolerance +phase_ps=2150 +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

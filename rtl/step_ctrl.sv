@@ -378,7 +378,7 @@ module step_ctrl (
   logic        sum_valid;
   logic [19:0] energy_total;
   logic [19:0] sum_energy;
-  logic [20:0] limit;
+  logic [21:0] limit;
 
   assign energy_complete = &(energy_seen | energy_valid);
 
@@ -414,7 +414,7 @@ module step_ctrl (
   assign decide = sum_valid & coef_ready;
 
   assign accept = (kind != KIND_NORMAL)
-                | ($signed({sum_energy[19], sum_energy}) <= $signed(limit))
+                | ($signed({{2{sum_energy[19]}}, sum_energy}) <= $signed(limit))
                 | minimum_step;
 
   always_ff @(posedge core_clk) begin
@@ -488,7 +488,7 @@ module step_ctrl (
 
   always_ff @(posedge core_clk) begin
     if (decision_valid & decision_accept)
-      limit <= {decision_energy[19], decision_energy} + {1'b0, tolerance};
+      limit <= {{2{decision_energy[19]}}, decision_energy} + {2'b00, tolerance};
   end
 
   always_ff @(posedge core_clk) begin

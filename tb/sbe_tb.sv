@@ -1091,6 +1091,7 @@ module sbe_tb;
       "hostcases": test_hostcases();
       "resets": test_resets();
       "exact_restore": test_exact_restore();
+      "tolerance": test_tolerance();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -102,6 +102,12 @@
     run_all_records(0);
   endtask
 
+  // tolerances whose limit reaches 2^20 and more, and one that stays below
+  task automatic test_tolerance();
+    boot();
+    run_all_records(0);
+  endtask
+
   // checkpoint restores after single and repeated rejects, and a long run with many
   task automatic test_exact_restore();
     int blocks;

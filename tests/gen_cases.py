@@ -37,6 +37,7 @@ def make_problems():
         random_problem(3, 0.3, symmetric=False, diagonal=True),
         np.ones((sbe.SPINS, sbe.SPINS), dtype=np.int64),
         -np.ones((sbe.SPINS, sbe.SPINS), dtype=np.int64),
+        -np.abs(random_problem(5, 0.25)),
     ]
 
 
@@ -44,6 +45,7 @@ PUMPS = [
     [0] * 256,
     [n * 0x8000 // 255 for n in range(256)],
     [min(0xFFFF, n * 0x10000 // 128) for n in range(256)],
+    [0x4000] * 256,
 ]
 
 
@@ -400,6 +402,26 @@ def best_history(case, problems):
     return history[:last + 1]
 
 
+def tolerance(problems, notes):
+    # the couplings are all -1, so 2E soon turns positive and 2E + TOL passes 2^20
+    wide = Case("TOL 0xFFFFF", 5, 3, dt_min=0, tol=0xFFFFF, passes=10).solve(problems)
+    require(wide.result.nrej == 0, "a reject with the widest tolerance")
+    first = next(record.energy2 for record in wide.trace if record.energy2 > 0)
+    exact = Case(f"TOL {(1 << 20) - first:#x}, a limit of exactly 2^20", 5, 3, dt_min=0, tol=(1 << 20) - first,
+                 passes=10).solve(problems)
+    narrow = Case("TOL 0xC0000", 5, 3, dt_min=0, tol=0xC0000, passes=10).solve(problems)
+    cases = [wide, exact, narrow]
+    for case in cases:
+        require(case.result.nrej == 0 and case.result.nacc == case.cfg.passes, f"{case.label}: a reject")
+    limits = [[record.energy2 + case.cfg.tol for record in case.trace if record.accept] for case in cases]
+    require(max(limits[0]) >= 1 << 20 and (1 << 20) in limits[1] and max(limits[2]) < 1 << 20,
+            "limits do not fall on both sides of 2^20")
+    notes.append(f"tolerance: 2E from {min(record.energy2 for record in wide.trace)} to "
+                 f"{max(record.energy2 for record in wide.trace)}, limits up to {max(limits[0]):#x}; "
+                 f"pattern {pattern(wide.trace)}")
+    return cases
+
+
 def resets(problems, notes):
     cases = [
         Case("after a core reset in mid-load", 0, 1, a0=0x7EB9, c0=0x0413, pshift=9, grow=4, dt_init=0x0FE3, passes=10,
@@ -493,6 +515,7 @@ RUNS = {
     "ecowalls": ecowalls,
     "hostcases": hostcases,
     "resets": resets,
+    "tolerance": tolerance,
     "restore": restore,
 }
 
