@@ -20,6 +20,7 @@ module load_stream (
   localparam logic [11:0] LOAD_BEATS = 12'd2048;
 
   logic         ready_q;
+  logic         beat_taken;
   logic [11:0]  beat_count;
   logic [11:0]  count_next;
   logic         last_beat;
@@ -47,13 +48,16 @@ module load_stream (
   logic         push;
 
   // beat accounting
-  // the bound counts a beat that may be taken in this cycle as taken, so
-  // the registered ready never lets a beat past the 2,048th through
+  // the bound also counts the beat taken in this cycle, which reaches the
+  // pin register only at the edge, so the registered ready never lets a
+  // beat past the 2,048th through. cpl_valid comes late from the pins and
+  // only selects between two bounds
+  assign beat_taken = cpl_valid & cpl_ready;
   assign last_beat = pin_valid & (beat_count == LOAD_BEATS - 12'd1);
   assign count_next = arm ? 12'd0 : beat_count + {11'd0, pin_valid};
   assign armed_next = arm | (armed & !last_beat);
   assign loaded_next = !arm & (loaded | last_beat);
-  assign room_next = (count_next + {11'd0, ready_q}) < LOAD_BEATS;
+  assign room_next = beat_taken ? (count_next < LOAD_BEATS - 12'd1) : (count_next < LOAD_BEATS);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -107,7 +111,7 @@ module load_stream (
       read_slot <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      pin_valid <= cpl_valid & cpl_ready;
+      pin_valid <= beat_taken;
       skid_count <= skid_count_next;
       if (push) begin
         write_slot <= !write_slot;

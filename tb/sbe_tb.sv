@@ -562,7 +562,9 @@ module sbe_tb;
   end
 
   // stream checks
+  // once up, cpl_ready must stay high until the last beat of the load is taken
   logic load_open;
+  logic ready_seen;
   int   beats_taken;
 
   always @(posedge core_clk) begin
@@ -571,6 +573,10 @@ module sbe_tb;
         fail("cpl_ready high during the core reset");
       else if (!load_open && s_cpl_ready)
         fail("cpl_ready high with no load armed");
+      else if (load_open && ready_seen && !s_cpl_ready && core_low_edges == 0)
+        fail($sformatf("cpl_ready low with %0d of the %0d beats taken", beats_taken, BEATS));
+      if (s_cpl_ready)
+        ready_seen = 1'b1;
       if (cpl_valid && s_cpl_ready) begin
         if (!load_open)
           fail("beat taken with no load armed");
@@ -739,6 +745,7 @@ module sbe_tb;
   // arming clears the bench's beat count, so no beat may be taken while ARM crosses
   task automatic arm_open(output logic error);
     beats_taken = 0;
+    ready_seen = 1'b0;
     load_open = 1'b1;
     ahb_write(ADDR_CTRL, CTRL_ARM, error);
     if (error)
@@ -1071,6 +1078,7 @@ module sbe_tb;
     stream_gap = 0;
     stream_extra = 1'b0;
     load_open = 1'b0;
+    ready_seen = 1'b0;
     beats_taken = 0;
     loaded_problem = -1;
     written_pump = -1;

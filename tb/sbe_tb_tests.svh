@@ -94,6 +94,33 @@
     run_record(2, "second problem, another configuration");
     load_problem(rec(3, REC_PROBLEM), 45);
     run_record(3, "first problem again");
+
+    last_beat_pause(rec(3, REC_PROBLEM), 1);
+    last_beat_pause(rec(3, REC_PROBLEM), 3);
+    last_beat_pause(rec(3, REC_PROBLEM), 6);
+    last_beat_pause(rec(3, REC_PROBLEM), 10);
+    run_record(3, "first problem again, its last beat held back");
+  endtask
+
+  // a source that pauses before the 2,048th beat finds cpl_ready high
+  task automatic last_beat_pause(input int number, input int pause);
+    logic error;
+
+    read_problem(number);
+    arm(error);
+    if (error)
+      fail("ARM answered ERROR");
+    stream(BEATS - 1, 0);
+    wait_beats(BEATS - 1, 4 * BEATS);
+    repeat (pause) begin
+      @(posedge core_clk);
+      if (!s_cpl_ready)
+        fail($sformatf("cpl_ready low while the source holds the last beat back for %0d cycles", pause));
+    end
+    stream(BEATS, 0);
+    wait_beats(BEATS, 4);
+    stream_on = 1'b0;
+    loaded_problem = number;
   endtask
 
   // walls, saturated momentum and the uniform problems in both modes
