@@ -23,6 +23,7 @@ module ahb_slave (
   input  logic [31:0] f_rdata,
   input  logic        f_core_rst,
   input  logic [3:0]  f_flags,
+  input  logic        f_done_toggle,
   output logic [15:0] cfg_config,
   output logic [15:0] cfg_a0,
   output logic [15:0] cfg_c0,
@@ -293,13 +294,13 @@ module ahb_slave (
   end
 
   // interrupt
-  // done_seen also follows the flag in reset, which keeps a done event of
+  // done_seen also follows the toggle in reset, which keeps a done event of
   // the fabric reset time out of IRQ
   always_ff @(posedge fab_clk) begin
-    done_seen <= f_flags[1];
+    done_seen <= f_done_toggle;
   end
 
-  assign done_event = f_flags[1] & !done_seen;
+  assign done_event = f_done_toggle != done_seen;
 
   always_comb begin
     irq_pending_next = irq_pending;

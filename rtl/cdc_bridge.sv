@@ -14,6 +14,8 @@ module cdc_bridge (
   output logic        f_core_rst,
   input  logic [3:0]  c_flags,
   output logic [3:0]  f_flags,
+  input  logic        c_done_toggle,
+  output logic        f_done_toggle,
   output logic        c_request,
   output logic        c_write,
   output logic [11:0] c_addr,
@@ -210,7 +212,15 @@ module cdc_bridge (
     end
   end
 
-  // core flags
+  // core flags and the done event
+  // done crosses as a toggle of its own, because the DONE flag can be
+  // shorter than a fabric cycle when a START follows it
+  sync_cell u_done_sync (
+    .clk (fab_clk),
+    .d   (c_done_toggle),
+    .q   (f_done_toggle)
+  );
+
   for (genvar i = 0; i < 4; i++) begin : g_flag
     sync_cell u_flag_sync (
       .clk (fab_clk),

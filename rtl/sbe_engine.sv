@@ -62,6 +62,7 @@ module sbe_engine (
   logic [31:0] f_rdata;
   logic        f_core_rst;
   logic [3:0]  f_flags;
+  logic        f_done_toggle;
   logic        c_request;
   logic        c_write;
   logic [11:0] c_addr;
@@ -70,6 +71,7 @@ module sbe_engine (
   logic        c_error;
   logic [31:0] c_rdata;
   logic [3:0]  c_flags;
+  logic        c_done_toggle;
   logic [15:0] cfg_config;
   logic [15:0] cfg_a0;
   logic [15:0] cfg_c0;
@@ -107,6 +109,7 @@ module sbe_engine (
     .f_rdata       (f_rdata),
     .f_core_rst    (f_core_rst),
     .f_flags       (f_flags),
+    .f_done_toggle (f_done_toggle),
     .cfg_config    (cfg_config),
     .cfg_a0        (cfg_a0),
     .cfg_c0        (cfg_c0),
@@ -121,31 +124,33 @@ module sbe_engine (
   );
 
   cdc_bridge u_cdc_bridge (
-    .fab_clk    (fab_clk),
-    .fab_rst    (fab_rst),
-    .core_clk   (core_clk),
-    .core_rst   (core_rst),
-    .f_request  (f_request),
-    .f_write    (f_write),
-    .f_addr     (f_addr),
-    .f_wdata    (f_wdata),
-    .f_busy     (f_busy),
-    .f_response (f_response),
-    .f_error    (f_error),
-    .f_rdata    (f_rdata),
-    .f_core_rst (f_core_rst),
-    .c_flags    (c_flags),
-    .f_flags    (f_flags),
-    .c_request  (c_request),
-    .c_write    (c_write),
-    .c_addr     (c_addr),
-    .c_wdata    (c_wdata),
-    .c_response (c_response),
-    .c_error    (c_error),
-    .c_rdata    (c_rdata),
+    .fab_clk       (fab_clk),
+    .fab_rst       (fab_rst),
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .f_request     (f_request),
+    .f_write       (f_write),
+    .f_addr        (f_addr),
+    .f_wdata       (f_wdata),
+    .f_busy        (f_busy),
+    .f_response    (f_response),
+    .f_error       (f_error),
+    .f_rdata       (f_rdata),
+    .f_core_rst    (f_core_rst),
+    .c_flags       (c_flags),
+    .f_flags       (f_flags),
+    .c_done_toggle (c_done_toggle),
+    .f_done_toggle (f_done_toggle),
+    .c_request     (c_request),
+    .c_write       (c_write),
+    .c_addr        (c_addr),
+    .c_wdata       (c_wdata),
+    .c_response    (c_response),
+    .c_error       (c_error),
+    .c_rdata       (c_rdata),
     // no core unit acts on the fabric reset
     /* verilator lint_off PINCONNECTEMPTY */
-    .c_fab_rst  ()
+    .c_fab_rst     ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -231,6 +236,7 @@ module sbe_engine (
     .c_error           (c_error),
     .c_rdata           (c_rdata),
     .c_flags           (c_flags),
+    .c_done_toggle     (c_done_toggle),
     .cfg_config        (cfg_config),
     .cfg_a0            (cfg_a0),
     .cfg_c0            (cfg_c0),

@@ -14,6 +14,7 @@ module step_ctrl (
   output logic             c_error,
   output logic [31:0]      c_rdata,
   output logic [3:0]       c_flags,
+  output logic             c_done_toggle,
 
   input  logic [15:0]      cfg_config,
   input  logic [15:0]      cfg_a0,
@@ -233,6 +234,13 @@ module step_ctrl (
   end
 
   assign c_flags = {load_loaded, load_armed, done, busy};
+
+  // every done changes c_done_toggle, which no reset touches, so that a
+  // START right after done cannot hide it from the fabric side
+  always_ff @(posedge core_clk) begin
+    if (finish & !core_rst)
+      c_done_toggle <= !c_done_toggle;
+  end
 
   // run sequence
   logic       first_pass;

@@ -302,6 +302,42 @@
     start_run();
     wait_done(passes(3));
     check_results(3, "run with the configuration written after a START in mid-load");
+
+    start_after_done(48);
+  endtask
+
+  // a host that repeats START until it is answered OKAY, with runs of no step
+  // pass, so that the START often reaches the core a few cycles after done
+  task automatic start_after_done(input int runs);
+    logic [31:0] data;
+    logic        error;
+    int          attempts;
+
+    write_ok(ADDR_PASSES, 32'd0);
+    set_irq_enable(1'b1);
+    start_run();
+    for (int i = 0; i < runs; i++) begin
+      wait_fab(random32() % 4);
+      attempts = 0;
+      do begin
+        ahb_write(ADDR_CTRL, CTRL_START, error);
+        attempts++;
+      end while (error && attempts < 500);
+      if (error)
+        fail("repeated START still answered ERROR");
+
+      // the OKAY shows that the run before has ended, so its done is pending
+      wait_fab(4);
+      read_ok(ADDR_IRQ, data);
+      if (data !== 32'h1)
+        fail($sformatf("IRQ read 0x%08h after START %0d was answered OKAY, so the done before it was lost", data, i));
+      clear_irq();
+      irq_possible = 1'b1;
+    end
+    wait_done(0);
+    clear_irq();
+    set_irq_enable(1'b0);
+    note($sformatf("%0d STARTs repeated until OKAY each found the done of the run before", runs));
   endtask
 
   // core reset during a load
