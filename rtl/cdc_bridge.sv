@@ -38,7 +38,8 @@ module cdc_bridge (
   logic        aborted;
   logic        request_toggle;
   logic        request_seen;
-  logic        ack_match;
+  logic        ack_taken;
+  logic        ack_event;
   logic        launch;
   logic        launch_write;
   logic [11:0] launch_addr;
@@ -114,22 +115,37 @@ module cdc_bridge (
   );
 
   // fabric side
-  // a request that meets the core reset, or is outstanding when it comes,
-  // is answered with an error on the next cycle and never hangs the transfer
-  assign ack_match = ack_seen == request_toggle;
-  assign launch = (f_request | queued) & !waiting & !fab_hold & ack_match;
+  // ack_taken follows the synchronized acknowledge in every cycle, so an
+  // edge ends a transfer only while it waits. A request that meets the core
+  // reset, or is outstanding when it comes, is answered with an error on the
+  // next cycle and never hangs the transfer
+  assign ack_event = ack_seen != ack_taken;
+  assign launch = (f_request | queued) & !waiting & !fab_hold;
+
+  always_ff @(posedge fab_clk) begin
+    ack_taken <= ack_seen;
+  end
+
+  // the toggles are cleared only while their own reset and its echo are both
+  // active. The other side is then held, and stays held until the change
+  // has passed its synchronizer, so the change is never taken as an edge
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst & fab_reset_echo) begin
+      request_toggle <= 1'b0;
+    end else if (launch & !fab_rst & !f_core_rst) begin
+      request_toggle <= !request_toggle;
+    end
+  end
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       queued <= 1'b0;
       waiting <= 1'b0;
       aborted <= 1'b0;
-      request_toggle <= 1'b0;
     end else if (f_core_rst) begin
       queued <= 1'b0;
       waiting <= 1'b0;
       aborted <= f_request | queued | waiting;
-      request_toggle <= 1'b0;
     end else begin
       aborted <= 1'b0;
       if (f_request & !f_busy) begin
@@ -138,9 +154,8 @@ module cdc_bridge (
       if (launch) begin
         queued <= 1'b0;
         waiting <= 1'b1;
-        request_toggle <= !request_toggle;
       end
-      if (waiting & ack_match) begin
+      if (waiting & ack_event) begin
         waiting <= 1'b0;
       end
     end
@@ -156,7 +171,7 @@ module cdc_bridge (
   end
 
   assign f_busy = queued | waiting;
-  assign f_response = aborted | (waiting & ack_match & !f_core_rst);
+  assign f_response = aborted | (waiting & ack_event & !f_core_rst);
   assign f_error = aborted | answer_error;
   assign f_rdata = answer_rdata;
 
@@ -175,11 +190,12 @@ module cdc_bridge (
 
   assign take = (request_seen != request_taken) & !serving & !orphan;
 
+  // while held in reset the core reloads its copy of the request toggle, so
+  // a request that crossed before the reset is dropped here
   always_ff @(posedge core_clk) begin
     if (core_side_rst) begin
-      request_taken <= 1'b0;
+      request_taken <= request_seen;
       serving <= 1'b0;
-      ack_toggle <= 1'b0;
       c_request <= 1'b0;
     end else begin
       c_request <= 1'b0;
@@ -190,8 +206,15 @@ module cdc_bridge (
       end
       if (serving & c_response) begin
         serving <= 1'b0;
-        ack_toggle <= request_taken;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst & core_reset_echo) begin
+      ack_toggle <= 1'b0;
+    end else if (serving & c_response & !core_side_rst) begin
+      ack_toggle <= !ack_toggle;
     end
   end
 

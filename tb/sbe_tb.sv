@@ -57,6 +57,10 @@ module sbe_tb;
   int    max_errors;
   int    watchdog_us;
   int    errors;
+`ifdef SBE_PROBES
+  int    late_percent;
+  int    late_count = 0;
+`endif
 
   // clocks
   logic core_clk;
@@ -148,6 +152,7 @@ module sbe_tb;
       return;
     finished = 1'b1;
 `ifdef SBE_PROBES
+    note($sformatf("%0d synchronizer first stages resolved a cycle late", late_count));
     $display("%s", probe_summary());
 `endif
     if (errors == 0)
@@ -1022,6 +1027,35 @@ module sbe_tb;
 
 `ifdef SBE_PROBES
   `include "sbe_probes.svh"
+
+  // late first stages
+  // A zero-delay run gives every synchronizer the same latency. With the
+  // probes, each synchronizer of the bridge lets its first stage resolve a
+  // cycle late at random instead (+late_percent, 0 turns it off).
+  `define SBE_LATE_STAGE(name, cell, clk, low_ns) \
+    always @(negedge clk) begin : name \
+      logic held; \
+      #(low_ns - 0.002); \
+      if (late_percent > 0 && cell.d !== cell.stage1 && chance(late_percent)) begin \
+        held = cell.stage1; \
+        force cell.stage1 = held; \
+        late_count++; \
+        @(negedge clk); \
+        release cell.stage1; \
+      end \
+    end
+
+  `SBE_LATE_STAGE(late_request, dut.u_cdc_bridge.u_request_sync, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_fab_reset, dut.u_cdc_bridge.u_fab_reset_to_core, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_core_echo, dut.u_cdc_bridge.u_core_reset_echo, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_ack, dut.u_cdc_bridge.u_ack_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_core_reset, dut.u_cdc_bridge.u_core_reset_to_fab, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_fab_echo, dut.u_cdc_bridge.u_fab_reset_echo, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_done, dut.u_cdc_bridge.u_done_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_busy, dut.u_cdc_bridge.g_flag[0].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_done_flag, dut.u_cdc_bridge.g_flag[1].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_armed, dut.u_cdc_bridge.g_flag[2].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_loaded, dut.u_cdc_bridge.g_flag[3].u_flag_sync, fab_clk, 2.0)
 `endif
 
   initial begin : main
@@ -1034,6 +1068,10 @@ module sbe_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 1;
     trace_bus = $test$plusargs("trace_bus");
+`ifdef SBE_PROBES
+    if (!$value$plusargs("late_percent=%d", late_percent))
+      late_percent = 25;
+`endif
     prng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (prng == 0)
       prng = 32'h1;

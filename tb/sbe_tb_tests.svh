@@ -653,11 +653,79 @@
     note("minimum-length resets done");
   endtask
 
+  // fabric resets after a START that crossed and whose run has ended. The
+  // reset must not let the core take that START again
+  task automatic fabric_reset_after_start(input int trials);
+    logic [31:0] status;
+
+    prepare(1, 0);
+    for (int i = 0; i < trials; i++) begin
+      write_ok(ADDR_PASSES, 32'd0);
+      start_run();
+      wait_done(0);
+      #((random32() % 4000) / 1000.0);
+      fab_reset_pulse(40.0 + (random32() % 800) / 100.0);
+      wait_fab(12);
+      read_status(status);
+      if (status[BUSY])
+        fail($sformatf("a run started by itself after fabric reset %0d, which followed a finished run", i));
+    end
+    note($sformatf("%0d fabric resets after a finished run started nothing", trials));
+  endtask
+
+  // core resets that act while the fourth transfer after a core reset crosses.
+  // The third reads a pump entry, so that its answer given again is seen
+  task automatic core_reset_at_launch(input int trials);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] other;
+    logic        error;
+    int          refused;
+
+    refused = 0;
+    for (int i = 0; i < trials; i++) begin
+      core_reset_pulse(40.0);
+      wait_core_awake();
+      value = 32'h8000 | (random32() & 32'h7FFF);
+      other = value ^ 32'h5A5A;
+      write_ok(ADDR_PUMP + 4 * 20, value);
+      write_ok(ADDR_PUMP + 4 * 21, other);
+      read_expect(ADDR_PUMP + 4 * 20, value, "pump entry before a core reset");
+
+      fork
+        begin
+          @(posedge fab_clk);
+          #(8.0 * i / trials + (random32() % 100) / 1000.0);
+          core_reset_pulse(40.0 + i % 3);
+        end
+      join_none
+      if (i % 2 == 0) begin
+        ahb_read(ADDR_NPASS, data, error);
+        if (!error && data !== 32'h0)
+          fail($sformatf("NPASS read as a core reset acts answered OKAY with 0x%08h", data));
+      end
+      else begin
+        ahb_read(ADDR_PUMP + 4 * 21, data, error);
+        if (!error && data !== other)
+          fail($sformatf("pump entry read as a core reset acts answered OKAY with 0x%08h, expected 0x%08h", data,
+                         other));
+      end
+      refused += error;
+      wait (!core_rst_n);
+      wait (core_rst_n);
+    end
+    wait_core_awake();
+    note($sformatf("%0d core resets as a transfer crossed: %0d answered ERROR, none with an earlier answer", trials,
+                   refused));
+  endtask
+
   task automatic test_resets();
     boot();
     core_reset_in_load(0);
     resets_across_transfers();
     resets_at_edges();
+    fabric_reset_after_start(16);
+    core_reset_at_launch(32);
     prepare(2, 10);
     run_record(2, "run after the reset sweeps");
   endtask
