@@ -87,7 +87,7 @@ reason = "a run makes at most 65,536 passes with steps of at most 0xFFFF, so t +
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_bridge.request_toggle", "u_cdc_bridge.ack_toggle"]
-reason = "request and acknowledge toggles of the clock-domain bridge, each into a two-stage sync_cell of the other domain"
+reason = "request and acknowledge toggles of the clock-domain bridge, each into a two-stage sync_cell of the other domain; a toggle is cleared only while its own reset and that reset's echo are active, when the other side is held and reloads its copy"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,7 +97,12 @@ reason = "reset exchange of the bridge: each side's reset flag, and its echo bac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_step_ctrl.busy", "u_step_ctrl.done", "u_load_stream.armed", "u_load_stream.loaded"]
-reason = "core flags read by STATUS and the done interrupt, each bit through a sync_cell of its own into the fabric domain"
+reason = "core flags read by STATUS, each bit through a sync_cell of its own into the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_step_ctrl.c_done_toggle"]
+reason = "done event, a toggle that changes at every done and has no reset, through u_done_sync into the fabric domain, where each change sets IRQ"
 
 [[crossing]]
 scheme = "reset"
