@@ -10,7 +10,7 @@ diff -ru orig/rtl/sbe_partition.sv new/rtl/sbe_partition.sv
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [15:0]  cfg_word,
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -190,6 +190,7 @@
+@@ -191,6 +191,7 @@
      .pass_initial        (pass_initial),
      .read_slot           (read_slot),
      .write_slot          (write_slot),
@@ -29,7 +29,7 @@ diff -ru orig/rtl/update_unit.sv new/rtl/update_unit.sv
  
    input  logic [15:0][16:0]   field,
    input  logic [15:0][10:0]   sign_field,
-@@ -625,10 +626,23 @@
+@@ -629,10 +630,23 @@
      write_offset <= 4'(step - 5'd7);
    end
  
@@ -57,7 +57,7 @@ diff -ru orig/rtl/update_unit.sv new/rtl/update_unit.sv
 diff -ru orig/rtl/ahb_slave.sv new/rtl/ahb_slave.sv
 --- orig/rtl/ahb_slave.sv
 +++ new/rtl/ahb_slave.sv
-@@ -36,7 +36,8 @@
+@@ -37,7 +37,8 @@
    output logic [31:0] cfg_seed
  );
  

@@ -1,7 +1,7 @@
 diff -ru orig/tb/sbe_tb.sv new/tb/sbe_tb.sv
 --- orig/tb/sbe_tb.sv
 +++ new/tb/sbe_tb.sv
-@@ -960,7 +960,7 @@
+@@ -972,7 +972,7 @@
      endcase
      wait_fab(3);
      wait_core_awake();
@@ -10,7 +10,7 @@ diff -ru orig/tb/sbe_tb.sv new/tb/sbe_tb.sv
      read_expect(ADDR_CTRL, 32'h0, "CTRL");
      expect_status(5'b00000, "after reset");
      check_config_reset("after reset");
-@@ -976,7 +976,7 @@
+@@ -988,7 +988,7 @@
  
      // read-only registers ignore writes
      write_ok(ADDR_ID, 32'hFFFF_FFFF);
@@ -19,7 +19,7 @@ diff -ru orig/tb/sbe_tb.sv new/tb/sbe_tb.sv
      write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
      expect_status(5'b00000, "after a write");
  
-@@ -1088,6 +1088,7 @@
+@@ -1134,6 +1134,7 @@
        "rollback": test_rollback();
        "backtoback": test_backtoback();
        "walls": test_walls();
@@ -30,7 +30,7 @@ diff -ru orig/tb/sbe_tb.sv new/tb/sbe_tb.sv
 diff -ru orig/tb/sbe_tb_tests.svh new/tb/sbe_tb_tests.svh
 --- orig/tb/sbe_tb_tests.svh
 +++ new/tb/sbe_tb_tests.svh
-@@ -102,6 +102,23 @@
+@@ -135,6 +135,23 @@
      run_all_records(0);
    endtask
  
