@@ -14,6 +14,8 @@ module cdc_bridge (
   output logic        f_core_rst,
   input  logic [3:0]  c_flags,
   output logic [3:0]  f_flags,
+  input  logic        c_done_toggle,
+  output logic        f_done_toggle,
   output logic        c_request,
   output logic        c_write,
   output logic [11:0] c_addr,
@@ -36,7 +38,8 @@ module cdc_bridge (
   logic        aborted;
   logic        request_toggle;
   logic        request_seen;
-  logic        ack_match;
+  logic        ack_taken;
+  logic        ack_event;
   logic        launch;
   logic        launch_write;
   logic [11:0] launch_addr;
@@ -112,22 +115,37 @@ module cdc_bridge (
   );
 
   // fabric side
-  // a request that meets the core reset, or is outstanding when it comes,
-  // is answered with an error on the next cycle and never hangs the transfer
-  assign ack_match = ack_seen == request_toggle;
-  assign launch = (f_request | queued) & !waiting & !fab_hold & ack_match;
+  // ack_taken follows the synchronized acknowledge in every cycle, so an
+  // edge ends a transfer only while it waits. A request that meets the core
+  // reset, or is outstanding when it comes, is answered with an error on the
+  // next cycle and never hangs the transfer
+  assign ack_event = ack_seen != ack_taken;
+  assign launch = (f_request | queued) & !waiting & !fab_hold;
+
+  always_ff @(posedge fab_clk) begin
+    ack_taken <= ack_seen;
+  end
+
+  // the toggles are cleared only while their own reset and its echo are both
+  // active. The other side is then held, and stays held until the change
+  // has passed its synchronizer, so the change is never taken as an edge
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst & fab_reset_echo) begin
+      request_toggle <= 1'b0;
+    end else if (launch & !fab_rst & !f_core_rst) begin
+      request_toggle <= !request_toggle;
+    end
+  end
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       queued <= 1'b0;
       waiting <= 1'b0;
       aborted <= 1'b0;
-      request_toggle <= 1'b0;
     end else if (f_core_rst) begin
       queued <= 1'b0;
       waiting <= 1'b0;
       aborted <= f_request | queued | waiting;
-      request_toggle <= 1'b0;
     end else begin
       aborted <= 1'b0;
       if (f_request & !f_busy) begin
@@ -136,9 +154,8 @@ module cdc_bridge (
       if (launch) begin
         queued <= 1'b0;
         waiting <= 1'b1;
-        request_toggle <= !request_toggle;
       end
-      if (waiting & ack_match) begin
+      if (waiting & ack_event) begin
         waiting <= 1'b0;
       end
     end
@@ -154,7 +171,7 @@ module cdc_bridge (
   end
 
   assign f_busy = queued | waiting;
-  assign f_response = aborted | (waiting & ack_match & !f_core_rst);
+  assign f_response = aborted | (waiting & ack_event & !f_core_rst);
   assign f_error = aborted | answer_error;
   assign f_rdata = answer_rdata;
 
@@ -173,11 +190,12 @@ module cdc_bridge (
 
   assign take = (request_seen != request_taken) & !serving & !orphan;
 
+  // while held in reset the core reloads its copy of the request toggle, so
+  // a request that crossed before the reset is dropped here
   always_ff @(posedge core_clk) begin
     if (core_side_rst) begin
-      request_taken <= 1'b0;
+      request_taken <= request_seen;
       serving <= 1'b0;
-      ack_toggle <= 1'b0;
       c_request <= 1'b0;
     end else begin
       c_request <= 1'b0;
@@ -188,8 +206,15 @@ module cdc_bridge (
       end
       if (serving & c_response) begin
         serving <= 1'b0;
-        ack_toggle <= request_taken;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst & core_reset_echo) begin
+      ack_toggle <= 1'b0;
+    end else if (serving & c_response & !core_side_rst) begin
+      ack_toggle <= !ack_toggle;
     end
   end
 
@@ -210,7 +235,15 @@ module cdc_bridge (
     end
   end
 
-  // core flags
+  // core flags and the done event
+  // done crosses as a toggle of its own, because the DONE flag can be
+  // shorter than a fabric cycle when a START follows it
+  sync_cell u_done_sync (
+    .clk (fab_clk),
+    .d   (c_done_toggle),
+    .q   (f_done_toggle)
+  );
+
   for (genvar i = 0; i < 4; i++) begin : g_flag
     sync_cell u_flag_sync (
       .clk (fab_clk),

@@ -14,6 +14,7 @@ module step_ctrl (
   output logic             c_error,
   output logic [31:0]      c_rdata,
   output logic [3:0]       c_flags,
+  output logic             c_done_toggle,
 
   input  logic [15:0]      cfg_config,
   input  logic [15:0]      cfg_a0,
@@ -234,6 +235,13 @@ module step_ctrl (
 
   assign c_flags = {load_loaded, load_armed, done, busy};
 
+  // every done changes c_done_toggle, which no reset touches, so that a
+  // START right after done cannot hide it from the fabric side
+  always_ff @(posedge core_clk) begin
+    if (finish & !core_rst)
+      c_done_toggle <= !c_done_toggle;
+  end
+
   // run sequence
   logic       first_pass;
   logic       final_pass;
@@ -378,7 +386,7 @@ module step_ctrl (
   logic        sum_valid;
   logic [19:0] energy_total;
   logic [19:0] sum_energy;
-  logic [20:0] limit;
+  logic [21:0] limit;
 
   assign energy_complete = &(energy_seen | energy_valid);
 
@@ -414,7 +422,7 @@ module step_ctrl (
   assign decide = sum_valid & coef_ready;
 
   assign accept = (kind != KIND_NORMAL)
-                | ($signed({sum_energy[19], sum_energy}) <= $signed(limit))
+                | ($signed({{2{sum_energy[19]}}, sum_energy}) <= $signed(limit))
                 | minimum_step;
 
   always_ff @(posedge core_clk) begin
@@ -488,7 +496,7 @@ module step_ctrl (
 
   always_ff @(posedge core_clk) begin
     if (decision_valid & decision_accept)
-      limit <= {decision_energy[19], decision_energy} + {1'b0, tolerance};
+      limit <= {{2{decision_energy[19]}}, decision_energy} + {2'b00, tolerance};
   end
 
   always_ff @(posedge core_clk) begin

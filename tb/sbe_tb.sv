@@ -57,6 +57,10 @@ module sbe_tb;
   int    max_errors;
   int    watchdog_us;
   int    errors;
+`ifdef SBE_PROBES
+  int    late_percent;
+  int    late_count = 0;
+`endif
 
   // clocks
   logic core_clk;
@@ -148,6 +152,7 @@ module sbe_tb;
       return;
     finished = 1'b1;
 `ifdef SBE_PROBES
+    note($sformatf("%0d synchronizer first stages resolved a cycle late", late_count));
     $display("%s", probe_summary());
 `endif
     if (errors == 0)
@@ -562,7 +567,9 @@ module sbe_tb;
   end
 
   // stream checks
+  // once up, cpl_ready must stay high until the last beat of the load is taken
   logic load_open;
+  logic ready_seen;
   int   beats_taken;
 
   always @(posedge core_clk) begin
@@ -571,6 +578,10 @@ module sbe_tb;
         fail("cpl_ready high during the core reset");
       else if (!load_open && s_cpl_ready)
         fail("cpl_ready high with no load armed");
+      else if (load_open && ready_seen && !s_cpl_ready && core_low_edges == 0)
+        fail($sformatf("cpl_ready low with %0d of the %0d beats taken", beats_taken, BEATS));
+      if (s_cpl_ready)
+        ready_seen = 1'b1;
       if (cpl_valid && s_cpl_ready) begin
         if (!load_open)
           fail("beat taken with no load armed");
@@ -739,6 +750,7 @@ module sbe_tb;
   // arming clears the bench's beat count, so no beat may be taken while ARM crosses
   task automatic arm_open(output logic error);
     beats_taken = 0;
+    ready_seen = 1'b0;
     load_open = 1'b1;
     ahb_write(ADDR_CTRL, CTRL_ARM, error);
     if (error)
@@ -1015,6 +1027,35 @@ module sbe_tb;
 
 `ifdef SBE_PROBES
   `include "sbe_probes.svh"
+
+  // late first stages
+  // A zero-delay run gives every synchronizer the same latency. With the
+  // probes, each synchronizer of the bridge lets its first stage resolve a
+  // cycle late at random instead (+late_percent, 0 turns it off).
+  `define SBE_LATE_STAGE(name, cell, clk, low_ns) \
+    always @(negedge clk) begin : name \
+      logic held; \
+      #(low_ns - 0.002); \
+      if (late_percent > 0 && cell.d !== cell.stage1 && chance(late_percent)) begin \
+        held = cell.stage1; \
+        force cell.stage1 = held; \
+        late_count++; \
+        @(negedge clk); \
+        release cell.stage1; \
+      end \
+    end
+
+  `SBE_LATE_STAGE(late_request, dut.u_cdc_bridge.u_request_sync, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_fab_reset, dut.u_cdc_bridge.u_fab_reset_to_core, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_core_echo, dut.u_cdc_bridge.u_core_reset_echo, core_clk, core_low_ns)
+  `SBE_LATE_STAGE(late_ack, dut.u_cdc_bridge.u_ack_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_core_reset, dut.u_cdc_bridge.u_core_reset_to_fab, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_fab_echo, dut.u_cdc_bridge.u_fab_reset_echo, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_done, dut.u_cdc_bridge.u_done_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_busy, dut.u_cdc_bridge.g_flag[0].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_done_flag, dut.u_cdc_bridge.g_flag[1].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_armed, dut.u_cdc_bridge.g_flag[2].u_flag_sync, fab_clk, 2.0)
+  `SBE_LATE_STAGE(late_loaded, dut.u_cdc_bridge.g_flag[3].u_flag_sync, fab_clk, 2.0)
 `endif
 
   initial begin : main
@@ -1027,6 +1068,10 @@ module sbe_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 1;
     trace_bus = $test$plusargs("trace_bus");
+`ifdef SBE_PROBES
+    if (!$value$plusargs("late_percent=%d", late_percent))
+      late_percent = 25;
+`endif
     prng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (prng == 0)
       prng = 32'h1;
@@ -1071,6 +1116,7 @@ module sbe_tb;
     stream_gap = 0;
     stream_extra = 1'b0;
     load_open = 1'b0;
+    ready_seen = 1'b0;
     beats_taken = 0;
     loaded_problem = -1;
     written_pump = -1;
@@ -1091,6 +1137,7 @@ module sbe_tb;
       "hostcases": test_hostcases();
       "resets": test_resets();
       "exact_restore": test_exact_restore();
+      "tolerance": test_tolerance();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -94,10 +94,43 @@
     run_record(2, "second problem, another configuration");
     load_problem(rec(3, REC_PROBLEM), 45);
     run_record(3, "first problem again");
+
+    last_beat_pause(rec(3, REC_PROBLEM), 1);
+    last_beat_pause(rec(3, REC_PROBLEM), 3);
+    last_beat_pause(rec(3, REC_PROBLEM), 6);
+    last_beat_pause(rec(3, REC_PROBLEM), 10);
+    run_record(3, "first problem again, its last beat held back");
+  endtask
+
+  // a source that pauses before the 2,048th beat finds cpl_ready high
+  task automatic last_beat_pause(input int number, input int pause);
+    logic error;
+
+    read_problem(number);
+    arm(error);
+    if (error)
+      fail("ARM answered ERROR");
+    stream(BEATS - 1, 0);
+    wait_beats(BEATS - 1, 4 * BEATS);
+    repeat (pause) begin
+      @(posedge core_clk);
+      if (!s_cpl_ready)
+        fail($sformatf("cpl_ready low while the source holds the last beat back for %0d cycles", pause));
+    end
+    stream(BEATS, 0);
+    wait_beats(BEATS, 4);
+    stream_on = 1'b0;
+    loaded_problem = number;
   endtask
 
   // walls, saturated momentum and the uniform problems in both modes
   task automatic test_walls();
+    boot();
+    run_all_records(0);
+  endtask
+
+  // tolerances whose limit reaches 2^20 and more, and one that stays below
+  task automatic test_tolerance();
     boot();
     run_all_records(0);
   endtask
@@ -269,6 +302,42 @@
     start_run();
     wait_done(passes(3));
     check_results(3, "run with the configuration written after a START in mid-load");
+
+    start_after_done(48);
+  endtask
+
+  // a host that repeats START until it is answered OKAY, with runs of no step
+  // pass, so that the START often reaches the core a few cycles after done
+  task automatic start_after_done(input int runs);
+    logic [31:0] data;
+    logic        error;
+    int          attempts;
+
+    write_ok(ADDR_PASSES, 32'd0);
+    set_irq_enable(1'b1);
+    start_run();
+    for (int i = 0; i < runs; i++) begin
+      wait_fab(random32() % 4);
+      attempts = 0;
+      do begin
+        ahb_write(ADDR_CTRL, CTRL_START, error);
+        attempts++;
+      end while (error && attempts < 500);
+      if (error)
+        fail("repeated START still answered ERROR");
+
+      // the OKAY shows that the run before has ended, so its done is pending
+      wait_fab(4);
+      read_ok(ADDR_IRQ, data);
+      if (data !== 32'h1)
+        fail($sformatf("IRQ read 0x%08h after START %0d was answered OKAY, so the done before it was lost", data, i));
+      clear_irq();
+      irq_possible = 1'b1;
+    end
+    wait_done(0);
+    clear_irq();
+    set_irq_enable(1'b0);
+    note($sformatf("%0d STARTs repeated until OKAY each found the done of the run before", runs));
   endtask
 
   // core reset during a load
@@ -584,11 +653,79 @@
     note("minimum-length resets done");
   endtask
 
+  // fabric resets after a START that crossed and whose run has ended. The
+  // reset must not let the core take that START again
+  task automatic fabric_reset_after_start(input int trials);
+    logic [31:0] status;
+
+    prepare(1, 0);
+    for (int i = 0; i < trials; i++) begin
+      write_ok(ADDR_PASSES, 32'd0);
+      start_run();
+      wait_done(0);
+      #((random32() % 4000) / 1000.0);
+      fab_reset_pulse(40.0 + (random32() % 800) / 100.0);
+      wait_fab(12);
+      read_status(status);
+      if (status[BUSY])
+        fail($sformatf("a run started by itself after fabric reset %0d, which followed a finished run", i));
+    end
+    note($sformatf("%0d fabric resets after a finished run started nothing", trials));
+  endtask
+
+  // core resets that act while the fourth transfer after a core reset crosses.
+  // The third reads a pump entry, so that its answer given again is seen
+  task automatic core_reset_at_launch(input int trials);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] other;
+    logic        error;
+    int          refused;
+
+    refused = 0;
+    for (int i = 0; i < trials; i++) begin
+      core_reset_pulse(40.0);
+      wait_core_awake();
+      value = 32'h8000 | (random32() & 32'h7FFF);
+      other = value ^ 32'h5A5A;
+      write_ok(ADDR_PUMP + 4 * 20, value);
+      write_ok(ADDR_PUMP + 4 * 21, other);
+      read_expect(ADDR_PUMP + 4 * 20, value, "pump entry before a core reset");
+
+      fork
+        begin
+          @(posedge fab_clk);
+          #(8.0 * i / trials + (random32() % 100) / 1000.0);
+          core_reset_pulse(40.0 + i % 3);
+        end
+      join_none
+      if (i % 2 == 0) begin
+        ahb_read(ADDR_NPASS, data, error);
+        if (!error && data !== 32'h0)
+          fail($sformatf("NPASS read as a core reset acts answered OKAY with 0x%08h", data));
+      end
+      else begin
+        ahb_read(ADDR_PUMP + 4 * 21, data, error);
+        if (!error && data !== other)
+          fail($sformatf("pump entry read as a core reset acts answered OKAY with 0x%08h, expected 0x%08h", data,
+                         other));
+      end
+      refused += error;
+      wait (!core_rst_n);
+      wait (core_rst_n);
+    end
+    wait_core_awake();
+    note($sformatf("%0d core resets as a transfer crossed: %0d answered ERROR, none with an earlier answer", trials,
+                   refused));
+  endtask
+
   task automatic test_resets();
     boot();
     core_reset_in_load(0);
     resets_across_transfers();
     resets_at_edges();
+    fabric_reset_after_start(16);
+    core_reset_at_launch(32);
     prepare(2, 10);
     run_record(2, "run after the reset sweeps");
   endtask
