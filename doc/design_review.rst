@@ -9,8 +9,10 @@ or run that covers it. Rows R1 to R14 come from the first review of the
 plan, R15 to R18 from a second reading, R19 to R22 from working the open
 cases through the specification while it was written, R23 to R25 from a
 reading of release 1.0 as chip integration reads a hand-off, R26 to R28
-from a reading of release 1.1, and R29 and R30 from the power breakdown and
-the review of the clock gates that followed it. Bench runs are named
+from a reading of release 1.1, R29 and R30 from the power breakdown and
+the review of the clock gates that followed it, and R31 to R35 from faults
+of the top's own logic found at the engine's ports and clock-domain
+crossings after release 1.1. Bench runs are named
 by their ``+test=`` argument (see the verification plan).
 
 Findings
@@ -272,6 +274,58 @@ Findings
      - The specification states that the design must not rely on that
        word. No test covers it.
      - open, not covered by a test
+   * - R31
+     - The acceptance limit is held in 21 bits and wraps at 2^20. With TOL
+       0xFFFFF, or any TOL that takes an accepted ``2E`` plus TOL to 2^20,
+       every later normal pass is rejected and the step halves down to
+       DT_MIN.
+     - high
+     - The limit and its compare are held in 22 bits (specification,
+       section Step control).
+     - ``tolerance``
+   * - R32
+     - With 2,047 beats taken and ``cpl_valid`` low, ``cpl_ready`` falls in
+       every second cycle, because the next-ready bound counts a beat
+       whenever the registered ready is high.
+     - low
+     - The bound counts only a beat that is taken (``cpl_valid &
+       cpl_ready``).
+     - ``backtoback``, ``cpl_ready`` check of every run
+   * - R33
+     - A START that reaches the core 1 to 4 core cycles after done clears
+       DONE before a fabric edge samples it, and IRQ, set from a rising
+       edge of the synchronized DONE, misses that done.
+     - medium
+     - ``step_ctrl`` changes ``c_done_toggle`` at every done, and no reset
+       touches it. It crosses through ``u_done_sync``, and every change
+       sets IRQ. DONE remains a level for STATUS.
+     - ``hostcases``
+   * - R34
+     - A fabric reset alone clears ``request_toggle`` beside its reset
+       flag, which crosses through another synchronizer. A core that takes
+       the toggle's edge first issues the last START or ARM again, and a
+       finished run starts by itself.
+     - high
+     - ``request_toggle`` is cleared only while the fabric reset and its
+       echo are both active, when the core is held, and it stays held
+       until the change has passed its synchronizer. While held, the core reloads
+       ``request_taken`` from the synchronized toggle, which drops a
+       request that crossed before the reset.
+     - ``resets`` (fabric resets after a finished run). The test fails on
+       the old RTL only in the probe build, whose synchronizers resolve
+       late at random.
+   * - R35
+     - A core reset alone clears ``ack_toggle`` beside its reset flag. A
+       fabric side that takes the acknowledge's edge first completes the
+       outstanding transfer with OKAY and the previous transfer's answer.
+     - high
+     - ``ack_toggle`` is cleared only while the core reset and its echo are
+       both active, when the fabric side is held in the same way. The
+       fabric side ends a transfer on a change of the synchronized
+       acknowledge (``ack_taken``, ``ack_event``) while it waits.
+     - ``resets`` (core resets as a transfer crosses). The test fails on
+       the old RTL only in the probe build, whose synchronizers resolve
+       late at random.
 
 Worked cases
 ------------

@@ -219,9 +219,11 @@ flags. Each bit is synchronized on its own, so the bits of one read may come
 from different core cycles. BUSY is high from a taken START to done, DONE
 from done to the next START, ARMED while a load is armed, LOADED from the
 end of a load to the next ARM or core reset, and CORE_RESET while the core
-reset is active in the fabric domain. A STATUS read addressed after a START
-write has completed shows BUSY set and DONE clear, and one after an ARM write
-ARMED set and LOADED clear.
+reset is active in the fabric domain. DONE can be shorter than a fabric
+cycle when a START follows done at once, and a STATUS read may then miss it,
+where IRQ does not. A STATUS read addressed after a START write has completed
+shows BUSY set and DONE clear, and one after an ARM write ARMED set and LOADED
+clear.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -259,6 +261,8 @@ Interrupt
 
 ``irq_done`` is ``IRQ[0] & IRQ_EN[0]``, from a register. IRQ[0] is set when
 the fabric domain sees the core's done event, and cleared by writing 1 to it.
+The done event crosses as a change of a toggle of its own, not as the DONE
+flag, so every done sets IRQ, also one that a START follows at once.
 A done event while the fabric reset is active is lost to IRQ; STATUS.DONE
 still shows it.
 
@@ -269,15 +273,17 @@ Both resets are active low and may be asserted and released at any time
 relative to either clock. Each is synchronized into its own domain by a
 two-stage synchronizer and acts synchronously there. Each is also
 synchronized into the other domain, and the clock-domain bridge is held in
-reset on both sides while either reset is active. Each reset must be held low
-for at least 40 ns, which covers the other domain's synchronizer and one
-handshake round.
+reset on both sides while either reset is active. A reset of one side never
+changes a handshake toggle in a way that the other side can take as an edge.
+The toggle is cleared only while the other side is held, and the held side
+reloads its copy of it. Each reset must be held low for at least 40 ns,
+which covers the other domain's synchronizer and one handshake round.
 
 =================== ==================================================================================
 reset alone         effect
 =================== ==================================================================================
-``core_rst_n``      run aborted, load disarmed, NPASS, NACC, NREJ, ELAST, CKDT and CKTIME 0, EBEST 0x0007FFFF, flags cleared, coupling and pump memories kept; BEST is valid only once EBEST's count is non-zero; partitions reset through their registered copy; ``cpl_ready`` low from the acting edge; "core" AHB transfers get ERROR; configuration registers keep their values
-``fab_rst_n``       configuration, IRQ and IRQ_EN to reset values, ``ahb_hreadyout`` high except in the ERROR response below and ``irq_done`` low; a run in progress continues; a transfer that crossed and is outstanding is dropped on both sides
+``core_rst_n``      run aborted, load disarmed, NPASS, NACC, NREJ, ELAST, CKDT and CKTIME 0, EBEST 0x0007FFFF, flags cleared, coupling and pump memories kept; BEST is valid only once EBEST's count is non-zero; partitions reset through their registered copy; ``cpl_ready`` low from the acting edge; "core" AHB transfers get ERROR, and one that is outstanding ends with ERROR or with its own answer; configuration registers keep their values
+``fab_rst_n``       configuration, IRQ and IRQ_EN to reset values, ``ahb_hreadyout`` high except in the ERROR response below and ``irq_done`` low; a run in progress continues; a transfer that crossed and is outstanding is dropped on both sides and never issued again
 =================== ==================================================================================
 
 Every AHB address phase that selects the engine while its fabric-side reset

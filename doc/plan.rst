@@ -394,7 +394,7 @@ one set per partition.
 ==================== ==============================================================================
 unit                 function
 ==================== ==============================================================================
-``step_ctrl``        core register decoder, run and pass sequencing, energy sum, decision, time and step bookkeeping, coefficient products, bank pointers, counters
+``step_ctrl``        core register decoder, run and pass sequencing, energy sum, decision, time and step bookkeeping, coefficient products, bank pointers, counters, done toggle
 ``position_store``   two ``sram_position`` macros, broadcast reads, write register and staging of returned positions and low bytes, initial fill, POS readout
 ``pump_table``       ``sram_pump`` holding ``a(t)``, read by the coefficient sequencer during a run and by the host while idle
 ``best_vector``      capture of the broadcast signs, best vector, best energy and improvement count
@@ -573,6 +573,13 @@ State memory). The memory's clock pins drew 5.70 mW of the partition's
 65.86 mW, at 1.345 pJ an edge on two pins. Both revisions take the change,
 so the base revision is built again and the eco revision is made again on
 it by its own script. The outline is unchanged.
+
+The top's RTL changed after the freeze for review items R31 to R35. The
+acceptance limit and its compare are held in 22 bits (R31), the load
+stream's ready bound counts only a beat that is taken (R32), and the done
+event crosses to the fabric domain on a toggle of its own (R33). In the
+clock-domain bridge a reset of one side clears its handshake toggle only
+while the other side is held (R34 and R35). The partition RTL is unchanged.
 
 Late change: partially inelastic wall
 -------------------------------------

@@ -116,6 +116,9 @@ These checks run in every run, beside the result comparisons of each test.
    * - ``cpl_ready`` with no load
      - Low unless a load is armed and fewer than 2,048 beats have been taken.
        An ARM that gets ERROR arms nothing. No beat is taken while it is low.
+   * - ``cpl_ready`` in a load
+     - Once high during a load, high until the 2,048th beat is taken,
+       except during a core reset.
    * - ``irq_done``
      - Low during the fabric reset, while IRQ_EN is clear and when no run has
        ended since IRQ was last cleared. High within a bounded time after a
@@ -140,8 +143,9 @@ comparing each with the model. NPASS must also equal PASSES + 1.
 Runs
 ----
 
-The bench has ten runs, selected by ``+test=``. Each is named by its
-plusargs, and the sign-off tool adds ``+period_ns=0.943`` last. The bench
+The bench has eleven runs, selected by ``+test=``. Each is named by its
+plusargs, and the sign-off tool adds ``+period_ns=0.943`` last. The
+partition's base configuration runs the first ten. The bench
 reads ``+core_period_ns`` before ``+period_ns``, which lets one resets run
 keep a core clock of 1.25 ns. The resets runs also carry the random start
 options (Random start), abbreviated below as ``+verilator...``.
@@ -168,8 +172,10 @@ options (Random start), abbreviated below as ``+verilator...``.
    * - ``+test=backtoback +phase_ps=2270 +seed=3``
      - Two problems loaded in turn with 30 to 60 % idle cycles in the
        stream, four runs back to back, other-slave traffic on the bus.
-     - R2, stream back-pressure
-     - each run against the model
+       Four more loads of the last problem with the last beat held back,
+       then a fifth run.
+     - R2, R32, stream back-pressure
+     - each run against the model, ``cpl_ready`` before the last beat
    * - ``+test=walls +phase_ps=410 +seed=4``
      - All +1 and all -1 couplings in both modes, and a dense problem with
        ``c0``, ``dt`` and a pump past ``a0`` that drive momentum into
@@ -179,33 +185,37 @@ options (Random start), abbreviated below as ``+verilator...``.
    * - ``+test=hostcases +phase_ps=3050 +seed=5``
      - Best vector read during a 40-pass run, requests during the run,
        configuration written during a run and right after START, a restarted
-       load, START during a load, AHB errors in idle.
-     - R13, R14, R18, case (c), AHB errors
-     - snapshots and runs against the model, responses
+       load, START during a load, AHB errors in idle. 49 runs of no step
+       pass, all but the first started by a host that repeats START until
+       OKAY.
+     - R13, R14, R18, R33, case (c), AHB errors
+     - snapshots and runs against the model, responses, IRQ after each
+       OKAY
    * - ``+test=resets +phase_ps=1770 +seed=6 +first_reset=core +verilator...``
      - Minimum core reset from a random start. Core reset in mid-load,
        resets across crossing transfers, a write in the last cycle of the
        fabric reset, a run that ends during a fabric reset, transfers and
        beats at every cycle around the reset edges, minimum-length resets
-       alone and together.
-     - R10, R11, R12, R15, case (a)
-     - responses, read-back values, runs against the model
+       alone and together, fabric resets after a finished run, core resets
+       as a transfer crosses.
+     - R10, R11, R12, R15, R34, R35, case (a)
+     - responses, read-back values, STATUS.BUSY, runs against the model
    * - ``+test=resets +phase_ps=3590 +seed=7 +first_reset=fabric +verilator...``
      - Minimum fabric reset from a random start, then the same sequence at
        another clock phase and other sub-cycle offsets.
-     - R10, R11, R12, R15
+     - R10, R11, R12, R15, R34, R35
      - as above
    * - ``+test=resets +phase_ps=2630 +seed=8 +core_period_ns=1.25 +first_reset=overlap +verilator...``
      - Overlapping minimum resets from a random start, then the same
        sequence with an 800 MHz core clock, so that a fabric reset can reach
        the core side of the bridge while a PUMP access is still being served
        there.
-     - R10, R11, R12, R15
+     - R10, R11, R12, R15, R34, R35
      - as above
    * - ``+test=resets +phase_ps=990 +seed=10 +first_reset=together +verilator...``
      - Both minimum resets together from a random start, then the same
        sequence at a fourth phase.
-     - R10, R11, R12, R15
+     - R10, R11, R12, R15, R34, R35
      - as above
    * - ``+test=exact_restore +phase_ps=1490 +seed=11``
      - Three runs: spins at +1 and -1 LSB in a checkpoint in the state word
@@ -213,6 +223,12 @@ options (Random start), abbreviated below as ``+verilator...``.
        256-pass run with 72 rejects.
      - R16
      - each run against the model, restored state in the probe build
+   * - ``+test=tolerance +phase_ps=2150 +seed=12``
+     - Three runs of 10 passes on problem 5 with pump 3 and DT_MIN 0, with
+       TOL 0xFFFFF, with the TOL that gives a limit of exactly 2^20, and
+       with TOL 0xC0000.
+     - R31
+     - each run against the model
 
 Workload
 ~~~~~~~~
@@ -250,6 +266,11 @@ Each run's initial state lies above the previous run's limit (``2E`` of -274,
 engine that judged the initial pass against the old limit would reject it.
 The third run uses another configuration on the same load, and the fourth
 reloads the first problem.
+
+That problem is then loaded four more times. Each time the source offers
+2,047 beats at full rate and holds the last one back for 1, 3, 6 and 10
+cycles, and ``cpl_ready`` must stay high while it waits. A fifth run on the
+last of these loads is checked against the model.
 
 Walls
 ~~~~~
@@ -341,6 +362,12 @@ writes of unmapped addresses (0x014, 0x018, 0x01C, 0x04C, 0x07C, 0x09C, 0x0BC,
 0x100, 0x3FC, 0xA00, 0xBFC, 0xFFC) and byte, halfword and doubleword transfers
 to fabric and core registers.
 
+The run ends with 49 runs of no step pass (PASSES 0) with IRQ_EN set. For
+each after the first, the host waits 0 to 3 fabric cycles and then writes
+START until it is answered OKAY, so that a START often reaches the core a
+few cycles after the done of the run before. Four fabric cycles after each
+OKAY, IRQ must read 1, and the bench then clears it.
+
 Resets
 ~~~~~~
 
@@ -372,6 +399,13 @@ fabric reset release            A SEED write or PUMP read at each cycle from 4 b
                                 Before it ERROR, after it OKAY with the value written or read (R12).
 minimum resets                  40 ns pulses of the core reset, the fabric reset, both at once and both
                                 overlapping by 27 ns, each followed by register checks.
+fabric reset after a run        16 fabric resets of 40 to 48 ns, 0 to 4 ns after the end of a run of no step
+                                pass that the last crossing START began. STATUS.BUSY must be low 12 fabric
+                                cycles later (R34).
+core reset at a launch          32 times a core reset, two PUMP writes and a read of the first entry, then a
+                                core reset of 40 to 42 ns while a fourth transfer crosses, at offsets swept over
+                                two fabric cycles. The fourth transfer reads NPASS, which must give 0 if OKAY,
+                                or the second PUMP entry, which must give the value written if OKAY (R35).
 final run                       Reload with 10 % idle cycles and a run against the model.
 =============================== ====================================================================================
 
@@ -386,6 +420,17 @@ At 1.06 GHz every core access has been answered before a fabric reset that
 follows its crossing reaches the core side of the bridge, so the bridge never
 has to drop a late answer. With the 1.25 ns core clock it does, and the
 transfers after the reset must still read their own values.
+
+Tolerance
+~~~~~~~~~
+
+Problem 5 has only -1 couplings, so ``2E`` soon turns positive, and with the
+widest TOL an accepted ``2E`` plus TOL passes 2^20. In the model ``2E`` lies
+between -98 and 46,018 and the limit reaches 0x10B3C1. The second case uses
+TOL 0xFBB76, the first positive ``2E`` of the first case subtracted from
+2^20, so one limit is exactly 2^20. With TOL 0xC0000 every limit stays below
+2^20. The model accepts every pass in all three cases, and the generator
+fails unless the limits fall on both sides of 2^20.
 
 Figures
 -------
@@ -443,6 +488,7 @@ problem couplings
 2       random, asymmetric with diagonal, density 0.3 (seed 3)
 3       all +1
 4       all -1, every stream bit one
+5       -1 at density 0.25, symmetric (seed 5)
 ======= =============================================================
 
 ======= =============================================================
@@ -451,6 +497,7 @@ pump    entries
 0       all 0
 1       ramp from 0 to ``a0`` (0x8000) over the 256 entries
 2       ramp from 0 to 0xFFFF over the first 128 entries, then 0xFFFF
+3       all 0x4000
 ======= =============================================================
 
 A record holds the problem and pump numbers in words 0 and 1, the number of
@@ -466,13 +513,14 @@ Running
 The bench is built by Verilator (``--binary --timing``) from the design's
 files, the macro models, the kit's sequential cell models for the clock gate
 cell, ``tb/sbe_tb.sv`` and the include directory ``tb``, with a timescale of
-1 ns / 1 ps. It runs from the project root. The ten runs take 16.7 s of
-simulation together on the RTL, of which exact_restore takes 4.1 s.
+1 ns / 1 ps. It runs from the project root. The eleven runs take about
+21 s of simulation together on the RTL on an unloaded machine, and took
+34.4 s in the sign-off run below on a loaded one.
 
 ================== ===========================================================================
 plusarg            use
 ================== ===========================================================================
-``test``           the run: workload, rollback, backtoback, walls, hostcases, resets or exact_restore
+``test``           the run: workload, rollback, backtoback, walls, hostcases, resets, exact_restore or tolerance
 ``phase_ps``       delay of the first fabric edge, 0 to 3999 ps
 ``seed``           seed of the bench's own generator (gaps, junk, bus traffic, reset offsets)
 ``period_ns``      core clock period, 0.943 by default
@@ -482,16 +530,18 @@ plusarg            use
 ``max_errors``     failures before the run stops, 1 by default
 ``watchdog_us``    simulated time limit, 250 by default
 ``trace_bus``      prints every fabric cycle of the bus
+``late_percent``   probe build only: percentage of input changes at which a bridge synchronizer's first stage resolves a cycle late, 25 by default, 0 for none
 ================== ===========================================================================
 
 The bench prints ``BENCH PASS`` as its last line when no check failed, and
 ``BENCH FAIL`` with the time and the reason for every failure.
 
-On the R16 RTL and case files, ``signoff run signoff/sbe_engine.toml --only
-design,bench`` (run tb_bench) passes the design check and all ten runs, with
-``bench_step_cycles`` 541.99. The coverage and mutant figures below come
-from the eight runs before R16. Coverage, mutants and gate simulation have
-not been run with the ten runs.
+On the current RTL and case files, ``signoff run signoff/sbe_engine.toml
+--only lock,design,bench,mutants,coverage`` passes lock (3 of 3 items),
+design (14 of 14), bench (all eleven runs, 15 of 15 items), coverage (10 of
+10) and mutants, with ``bench_step_cycles`` 541.99. The eco configuration
+passes the same checks, with lock 2 of 2 items and its twelve runs (bench 16
+of 16). Gate simulation is not part of these results.
 
 Internal probes
 ---------------
@@ -506,6 +556,15 @@ The script fails on a missing tool or file, a failed build, a crash, a
 time-out, a run whose last line is not ``BENCH PASS``, and a run in which a
 probe checked nothing (no decision loop, no decision, or no restore pass in
 exact_restore).
+
+A zero-delay run gives both synchronizers of a pair, such as a handshake
+toggle and the reset flag beside it, the same latency. In the probe build
+each of the bridge's 11 synchronizers therefore lets its first stage resolve
+one cycle late at random, at 25 % of its input changes (``+late_percent``,
+0 turns it off). The bench forces the first stage to its old value over one
+rising edge and then releases it, and each run reports how many stages
+resolved late. The sign-off bench leaves this out, because it reaches inside
+the design.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +600,8 @@ loop is ``D - E + 2`` registers.
 
 The specification's sum, limit and decision registers are ``sum_energy``,
 ``limit`` and ``decision_valid`` with ``decision_accept`` in ``u_step_ctrl``.
+The probe holds its copy of the limit in 21 bits, so its compare is exact
+only while the limit fits in 21 signed bits.
 The restored state is read from the arrays of the ``fakeregfile_128x64``
 models, ``u_partN.u_state.u_regfile`` and
 ``u_position_store.u_sram_a.u_regfile`` (and ``u_sram_b``). In the netlists
@@ -549,7 +610,7 @@ the macros keep these instances under flattened names
 do not run on netlists. Gate simulation there runs the sign-off bench, which
 includes exact_restore's checks at the ports.
 
-Each probe was seen to fail once on a bad input:
+The probes and the late first stages were each seen to fail on a bad input:
 
 .. list-table::
    :header-rows: 1
@@ -565,11 +626,25 @@ Each probe was seen to fail once on a bad input:
      - ``decision loop of 7 registers, from the last energy term in cycle 11119``
    * - the decision taken from the unregistered sum of the energy terms, rollback
      - ``sum register 0x00000 at the decision, the energy terms at the pins give 0x0015e``
+   * - RTL before R34 and R35 (bridge toggles cleared beside their reset
+       flags), resets with seed 6 and with seed 8
+     - ``resets: a run started by itself after fabric reset 9, which followed a
+       finished run`` (seed 6), ``resets: NPASS read as a core reset acts
+       answered OKAY with 0x00009214`` (seed 8)
 
-On the R16 RTL all ten runs pass in the probe build. Every pass has a
-decision loop of exactly 6 registers (122 passes in the workload run, 293 in
-exact_restore), and exact_restore checks 84 restore passes: 33 from slot 0,
-23 from slot 1 and 28 from slot 2.
+On the current RTL ten of the eleven runs pass in the probe build, with 281
+to 1,572 late first stages a run. Every pass has a decision loop of exactly
+6 registers (122 passes in the workload run, 293 in exact_restore), and
+exact_restore checks 84 restore passes: 33 from slot 0, 23 from slot 1 and
+28 from slot 2.
+
+The tolerance run is a known miss of the probes. Its limit reaches 0x10B3C1,
+past 21 signed bits, and the decision register probe fails on the correct
+design at its first decision above that range with ``decision 1, but 2E
+0x0550e against limit 0x104489 (kind 1, minimum step 0) gives 0``. Only a
+decision whose probed limit has bit 20 set can fail in this way. The run
+passes at the ports in the sign-off bench, and ``tb/run_probes.py`` reports
+it as failed.
 
 Mutants and coverage
 --------------------
@@ -583,12 +658,15 @@ partition configuration runs the same bench and draws its mutants in
 configuration lines  branches mutants     control mutants
 ============= ====== ======== =========== ================
 bar           90 %   90 %     26 of 30    14 of 20
-engine        100 %  100 %    27 of 30    19 of 20
+engine        100 %  100 %    28 of 30    18 of 20
 partition     100 %  100 %    27 of 30    16 of 20
 ============= ====== ======== =========== ================
 
-The engine figures leave out the points below, which no input reaches. Each
-exclusion in the sign-off configuration carries the same reason.
+The engine row comes from the eleven runs on the current RTL, and the eco
+configuration of the engine gives the same figures. The bar and partition
+rows come from the eight runs before R16. The engine figures leave out the
+points below, which no input reaches. Each exclusion in the sign-off
+configuration carries the same reason.
 
 =============== ======================================== ====================================================
 module          points                                   reason
@@ -605,8 +683,9 @@ module          points                                   reason
                                                          d`` at or below 0xFFFF0000
 =============== ======================================== ====================================================
 
-The mutants that survive change nothing that the engine's ports can show,
-with the stimulus that the interface reference allows.
+Apart from the last engine survivor below, whose reason has not been
+established, the mutants that survive change nothing that the engine's ports
+can show, with the stimulus that the interface reference allows.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +695,6 @@ with the stimulus that the interface reference allows.
      - why no test at the ports catches it
    * - Engine: ready of the configuration hold phase stuck low
      - The hold phase is never entered (see above).
-   * - Engine: bit 10 of the beat bound inverted
-     - The compare with 2,048 reads bit 11 of the sum only.
    * - Engine: write clock of position SRAM A inverted
      - Writes land half a cycle early, and no read meets a write to the same
        address.
@@ -625,6 +702,11 @@ with the stimulus that the interface reference allows.
      - The row group updates that it runs during a load are overwritten
        before any pass reads them, and their positions miss the checkpoint
        bank.
+   * - Engine: partition 1 loads its initial-pass flag in every cycle but
+       the pass start (``st_valid`` inverted as the condition of
+       ``pass_initial <= st_initial``)
+     - Not established. The mutant is new in the draw of the current RTL,
+       and why no run catches it has not been worked out.
    * - Partition: column registers of one MAC slice load in every cycle
      - They also load at the odd row, whose broadcast carries the same
        positions, and the coupling half loaded then is not used.
@@ -658,8 +740,9 @@ of every run. The same compare inverted at a high byte of 0x00, which the
 fill does give, fails all ten runs (the first at NACC of the short workload
 run).
 
-Each of these needs stimulus that the interface reference rules out, or
-shows only in output timing that it leaves free, so no survivor is left open.
+Each of the others needs stimulus that the interface reference rules out,
+or shows only in output timing that it leaves free. The ``pass_initial``
+survivor is left open.
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -879,9 +962,10 @@ The eco revision of the partition (engine specification, section Late
 change: partially inelastic wall) is tested by the same testbench, built from
 the copy that ``make eco-rtl`` patches in ``build/eco/src``. Its sign-off
 configurations name the design descriptions in ``eco/``, which list the
-copy's files and add a ninth run, ``+test=ecowalls +phase_ps=2890 +seed=9``.
-The eight runs of the base revision run on the eco revision as well, with
-the wall code at 0.
+copy's files and add the run ``+test=ecowalls +phase_ps=2890 +seed=9``, so
+the engine's eco configuration has twelve runs and the partition's eleven.
+The runs of the base revision run on the eco revision as well, with the wall
+code at 0.
 
 The eco patch of the testbench also changes the ID that the ``resets``
 runs expect, after each reset and after a write to ID, from ``0x5BE00001``
@@ -917,11 +1001,11 @@ case file is ``ecowalls.hex``, and ``--notes`` prints the counts of each
 case.
 
 After ``make eco-rtl``, ``signoff run signoff/sbe_partition_eco.toml
---only design,bench`` passes all nine runs, and so does the engine's eco
-configuration. The ecowalls run ends at 84 us of simulated time. The same
-run fails on the base RTL at case 1, the first with a code other than 0,
-and on an eco RTL that drops the increment of the negation, at case 1 with
-one position 1 LSB off.
+--only design,bench`` passed all nine runs that it then had. The engine's
+eco configuration passes all twelve on the current RTL (Running). The
+ecowalls run ends at 84 us of simulated time. The same run fails on the base
+RTL at case 1, the first with a code other than 0, and on an eco RTL that
+drops the increment of the negation, at case 1 with one position 1 LSB off.
 
 The partition's eco configuration reaches 100 % of lines and branches,
 and its mutants give 27 of 30 and 16 of 20, with the survivors listed
