@@ -643,8 +643,10 @@ past 21 signed bits, and the decision register probe fails on the correct
 design at its first decision above that range with ``decision 1, but 2E
 0x0550e against limit 0x104489 (kind 1, minimum step 0) gives 0``. Only a
 decision whose probed limit has bit 20 set can fail in this way. The run
-passes at the ports in the sign-off bench, and ``tb/run_probes.py`` reports
-it as failed.
+passes at the ports in the sign-off bench. ``scripts/probes_known_miss.py``,
+which CI and ``make signoff`` run in place of ``tb/run_probes.py``, requires
+the other ten runs to pass in the probe build and this one to fail on such
+decisions alone.
 
 Mutants and coverage
 --------------------
