@@ -73,6 +73,11 @@ def main():
                 if "FAIL" in line or "%Error" in line or "Assertion failed" in line]
     if not failures:
         fail(f"the missed run failed with no failure line in {logs[0]}")
+    # the bench ends with a count of its failures
+    totals = [line for line in failures if re.fullmatch(r"BENCH FAIL \d+ errors?", line.strip())]
+    failures = [line for line in failures if line not in totals]
+    if len(totals) != 1 or int(totals[0].split()[2]) != len(failures):
+        fail(f"the missed run's failure count does not match its {len(failures)} failure lines")
     for line in failures:
         match = DECISION.search(line)
         if not match:

@@ -381,7 +381,8 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        # buffers and hold delay cells
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
