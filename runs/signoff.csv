@@ -39,18 +39,18 @@ sbe_partition-base,bench_rows_per_cycle,8
 sbe_partition-base,bench_steady_end_ns,76814.8
 sbe_partition-base,bench_steady_start_ns,25142.8
 sbe_partition-base,bench_step_cycles,541.99
-sbe_partition-base,cell_area_um2,5604.74
+sbe_partition-base,cell_area_um2,5320.01
 sbe_partition-base,core_area_um2,18398.8
 sbe_partition-base,die_area_um2,18531.8
 sbe_partition-base,excepted_endpoints,0
 sbe_partition-base,exceptions,2
-sbe_partition-base,hold_slack_ns,0.010632
+sbe_partition-base,hold_slack_ns,0.005136
 sbe_partition-base,period_ns,0.943
-sbe_partition-base,power_mw,65.8605
-sbe_partition-base,setup_slack_ns,0.00395
-sbe_partition-base,synth_cells,32628
-sbe_partition-base,timed_endpoints,22748
-sbe_partition-base,wire_length_um,223449
+sbe_partition-base,power_mw,60.6571
+sbe_partition-base,setup_slack_ns,0.013816
+sbe_partition-base,synth_cells,32630
+sbe_partition-base,timed_endpoints,22752
+sbe_partition-base,wire_length_um,218302
 sbe_partition-eco,bench_rows_per_cycle,8
 sbe_partition-eco,bench_steady_end_ns,76814.8
 sbe_partition-eco,bench_steady_start_ns,25142.8
