@@ -186,7 +186,7 @@ $(sbe_partition_STAMPS)/5_1_grt.sha: flow/sbe_partition/route.mk flow/sbe_partit
 # class is repaired before routing with the margin that its measured drop
 # needs, and this stage mends the few endpoints beyond it.
 sbe_partition_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
-  ROUTE_ECO_SPLIT_LEAVES= ROUTE_ECO_EDGE_MARGIN=0
+  ROUTE_ECO_SPLIT_LEAVES= ROUTE_ECO_EDGE_MARGIN=0 ROUTE_ECO_MAX_ENDPOINTS=300
 $(sbe_partition_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
   flow/sbe_partition/eco_access_risk.py flow/common/hold_hops.tcl
 $(sbe_partition_STAMPS)/6_final.sha: flow/sbe_partition/final_report.tcl
@@ -217,9 +217,12 @@ $(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_p
 # Last fixes on the routed top, ahead of the filler cells (flow/common/route_eco.tcl).
 # top-clean2 signed off 60.5 ps of clock slew at TT on one register of
 # clknet_leaf_2_core_clk, and hold 0.1 ps short at FF on one scan input;
-# flat timing found one partition-edge capture 0.8 ps short at FF.
+# flat timing found one partition-edge capture 0.8 ps short at FF. With the
+# hold repaired by need, 593 endpoints were still short of the stage's
+# margin on the routed top of 2234b3d, against a limit of 300, so the top's
+# stage may mend up to 1,500.
 sbe_engine_ROUTE_ECO := PRE_FILLCELL_TCL=$(CURDIR)/flow/common/route_eco.tcl \
-  ROUTE_ECO_SPLIT_LEAVES=clknet_leaf_2_core_clk ROUTE_ECO_EDGE_MARGIN=27
+  ROUTE_ECO_SPLIT_LEAVES=clknet_leaf_2_core_clk ROUTE_ECO_EDGE_MARGIN=27 ROUTE_ECO_MAX_ENDPOINTS=1500
 $(sbe_engine_STAMPS)/5_route.sha: flow/common/route_eco.tcl flow/sbe_partition/eco_procs.tcl \
   flow/sbe_partition/eco_access_risk.py flow/common/hold_hops.tcl
 $(sbe_engine_STAMPS)/6_final.sha: flow/sbe_engine/final_report_pre.tcl flow/sbe_engine/final_report.tcl

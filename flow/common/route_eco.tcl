@@ -65,7 +65,7 @@ foreach name $::env(ROUTE_ECO_SPLIT_LEAVES) {
 # sign-off read +10.4 ps and flat timing of both netlists -0.7 ps
 # (top-clean2, top-fix1).
 set hold_margin 3.0
-set max_buffers 300
+set max_buffers $::env(ROUTE_ECO_MAX_ENDPOINTS)
 set edge_clocks {}
 if {$::env(ROUTE_ECO_EDGE_MARGIN) > 0} {
   set edge_sources [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
@@ -83,7 +83,15 @@ if {$::env(ROUTE_ECO_EDGE_MARGIN) > 0} {
 }
 set misses [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_margin]
-utl::info FLW 964 "route eco: [llength $misses] endpoints under $hold_margin ps of hold at FF"
+set edge_misses 0
+foreach path $misses {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]/CLK]
+  if {[llength $clock_pin] && [get_full_name $clock_pin] in $edge_clocks} {
+    incr edge_misses
+  }
+}
+utl::info FLW 964 "route eco: [llength $misses] endpoints under $hold_margin ps of hold at FF,\
+  $edge_misses of them partition-edge captures"
 if {[llength $misses] > $max_buffers} {
   utl::error FLW 965 "route eco: [llength $misses] hold endpoints, more than $max_buffers"
 }
