@@ -15,16 +15,14 @@ start = "build/sbe_engine/eco/start/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   # old select of the read data register, bits 1:0
-  "u_ahb_slave/_2415_", "u_ahb_slave/_2416_", "u_ahb_slave/_2418_", "u_ahb_slave/_2419_", "u_ahb_slave/_2420_", "u_ahb_slave/_2421_",
-  "u_ahb_slave/_2422_", "u_ahb_slave/_2423_", "u_ahb_slave/_2424_", "u_ahb_slave/_2425_", "u_ahb_slave/_2426_", "u_ahb_slave/_2427_",
-  "u_ahb_slave/_2428_", "u_ahb_slave/_2429_", "u_ahb_slave/_2430_", "u_ahb_slave/_2432_", "u_ahb_slave/_2433_", "u_ahb_slave/_2434_",
-  "u_ahb_slave/_2436_", "u_ahb_slave/_2437_", "u_ahb_slave/_2438_", "u_ahb_slave/_2439_", "u_ahb_slave/_2440_", "u_ahb_slave/_2441_",
-  "u_ahb_slave/_2442_", "u_ahb_slave/_2443_", "u_ahb_slave/_2444_", "u_ahb_slave/_2445_", "u_ahb_slave/_2446_", "u_ahb_slave/_2447_",
-  "u_ahb_slave/_2448_", "u_ahb_slave/_2449_", "u_ahb_slave/_2450_", "u_ahb_slave/_2451_", "u_ahb_slave/_2452_",
-  # inverter after the BUSY flag's synchronizer, whose only load was that select
-  "u_cdc_bridge/g_flag*0*.u_flag_sync/_3_"
+  "u_ahb_slave/_2488_", "u_ahb_slave/_2489_", "u_ahb_slave/_2490_", "u_ahb_slave/_2491_", "u_ahb_slave/_2492_", "u_ahb_slave/_2493_",
+  "u_ahb_slave/_2494_", "u_ahb_slave/_2495_", "u_ahb_slave/_2496_", "u_ahb_slave/_2497_", "u_ahb_slave/_2498_", "u_ahb_slave/_2499_",
+  "u_ahb_slave/_2500_", "u_ahb_slave/_2501_", "u_ahb_slave/_2502_", "u_ahb_slave/_2503_", "u_ahb_slave/_2505_", "u_ahb_slave/_2506_",
+  "u_ahb_slave/_2507_", "u_ahb_slave/_2508_", "u_ahb_slave/_2509_", "u_ahb_slave/_2511_", "u_ahb_slave/_2512_", "u_ahb_slave/_2513_",
+  "u_ahb_slave/_2514_", "u_ahb_slave/_2515_", "u_ahb_slave/_2516_", "u_ahb_slave/_2517_", "u_ahb_slave/_2518_", "u_ahb_slave/_2519_",
+  "u_ahb_slave/_2520_", "u_ahb_slave/_2522_", "u_ahb_slave/_2523_", "u_ahb_slave/_2524_", "u_ahb_slave/_2525_", "u_ahb_slave/_2526_"
 ]
-reason = "the ID value changes bits 1:0 of the read data register, so the edit replaces their input select: 54 cells are added beside it, and the 36 cells that the new select leaves without loads are removed (names of the base netlist of the clean make signoff run, reports/eco_changes.rpt); no start cell moves, and the netlist is not kept because the select changes"
+reason = "the ID value changes bits 1:0 of the read data register, so the edit replaces their input select: 75 cells are added beside it, and the 36 cells that the new select leaves without loads are removed (names of the base netlist, from the eco stage's reports/eco_changes.rpt of top-eco-r12h); no start cell moves, and the netlist is not kept because the select changes"
 
 [[macro]]
 name = "sbe_partition"
