@@ -4,7 +4,9 @@
 # The parts are independent apart from the early runs, which wait for the
 # placed partition and the top's netlist. `make -j 4 ci NUM_CORES=4` runs
 # them side by side: the two levels' function checks take 4 and 3 threads,
-# the flow 4 and the model tests one, within 12 of the machine's 15 cores.
+# the flow 4, the own checks up to 2 and the model tests one, within 14 of
+# the machine's 15 cores. The probe build is given 30 minutes, since on a
+# loaded machine it did not end in 15.
 
 CI_OUT := build/signoff/ci
 CI_PARTITION_DB := $(CURDIR)/build/sbe_partition/base/results/3_place.odb
@@ -28,7 +30,7 @@ ci-function-partition:
 
 ci-own:
 	python3 scripts/xprop_check.py
-	python3 scripts/probes_known_miss.py --jobs 1 --work build/ci/probes
+	python3 scripts/probes_known_miss.py --jobs 2 --timeout 1800 --work build/ci/probes
 	python3 tests/gen_part_cases.py --check
 	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench
 	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench_mutant --patch tests/cases/mutant_wall_compare.patch --expect-fail
