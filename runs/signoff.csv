@@ -55,16 +55,16 @@ sbe_partition-eco,bench_rows_per_cycle,8
 sbe_partition-eco,bench_steady_end_ns,76814.8
 sbe_partition-eco,bench_steady_start_ns,25142.8
 sbe_partition-eco,bench_step_cycles,541.99
-sbe_partition-eco,cell_area_um2,5620.87
+sbe_partition-eco,cell_area_um2,5336.31
 sbe_partition-eco,core_area_um2,18398.8
 sbe_partition-eco,die_area_um2,18531.8
-sbe_partition-eco,eco_instances,225
+sbe_partition-eco,eco_instances,228
 sbe_partition-eco,excepted_endpoints,0
 sbe_partition-eco,exceptions,2
-sbe_partition-eco,hold_slack_ns,0.009536
+sbe_partition-eco,hold_slack_ns,0.004648
 sbe_partition-eco,period_ns,0.943
-sbe_partition-eco,power_mw,65.8749
-sbe_partition-eco,setup_slack_ns,0.013136
-sbe_partition-eco,synth_cells,32727
-sbe_partition-eco,timed_endpoints,22756
-sbe_partition-eco,wire_length_um,224820
+sbe_partition-eco,power_mw,60.6756
+sbe_partition-eco,setup_slack_ns,0.01091
+sbe_partition-eco,synth_cells,32729
+sbe_partition-eco,timed_endpoints,22760
+sbe_partition-eco,wire_length_um,220002
