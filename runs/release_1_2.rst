@@ -78,6 +78,63 @@ record run of its figures:
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sbe_partition-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The eco partition's sign-off run (``--record``, so its record item is not
+compared) passed every check, frozen included:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    SIGNOFF PASS sbe_partition-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top's sign-off run of top-r12h failed three items:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst grt_hold_244023/Y 0.3479 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 68.845 ps (at most 60), u_best_vector/best[475]$_DFF_P_/CLK; 8 of 4739 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.3196 % (at most 2.25), 23.2 mV at clkbuf_tap_u_best_vector_g_candidate_0_u_gate_u_icg (142.155, 160.11)
+            fail drop/VSS: 2.3041 % (at most 2.25), 16.1 mV at clkbuf_tap_u_best_vector_g_candidate_10_u_gate_u_icg (142.155, 160.38)
+
+The slew is a hold delay cell (``HB3xp67_ASAP7_75t_R``) at (4.4, 131.8)
+driving ``u_part0/scan_in[5]``. The top's final stage now swaps each delay
+cell whose output reads over 290 ps on the routed wires to its
+low-threshold twin (``flow/sbe_engine/final_report_pre.tcl``), and the
+final database made again with it read 281.3 ps there. That database has
+no sign-off run. The clock slew is the leaf
+``clknet_leaf_18_u_best_vector_best_clk_split_1``, whose driver stands at
+(127.9, 156.6) and whose 12 sinks span 112.3 to 143.5 um in x and 145.0 to
+168.8 um in y. The worst drop lies at the left end of the rows between the
+two SRAMs in the middle of the spine, where the clock root buffer
+``clkbuf_0_core_clk`` and the tap buffers of the best vector's clock gates
+stand side by side (141.9 to 143.2 um in x). Release 1.1 read 1.94 % and
+2.18 % there. Neither cause was worked further in this run: both need the
+top placed again, with the channel between those SRAMs kept free of clock
+buffers or fed by more straps.
+
+The eco top (top-eco-r12h) was built from top-r12h before the swap, and its
+final stage made the same swap (353.1 ps before it). Its frozen check alone
+was run and passed 7 of 7, with the new list of 36 removed cells.
+
+Flat timing of top-r12h with part-r12h:
+
+::
+
+    func_slow: setup WNS 17.1 ps, hold WNS 12.4 ps, setup across partition edges 17.1 ps, hold across partition edges 34.6 ps: PASS
+    func_fast: setup WNS 177.5 ps, hold WNS 2.5 ps, setup across partition edges 177.5 ps, hold across partition edges 8.5 ps: PASS
+    shift_slow: setup WNS 552.7 ps, hold WNS 12.4 ps: PASS
+    shift_fast: setup WNS 744.2 ps, hold WNS 2.5 ps: PASS
+
+The routed partition and top are in ``runs/sbe_partition_route_r12h.png``
+and ``runs/sbe_engine_route_r12h.png`` (the flow's pictures of ``6_final``,
+the top's from the final database made again with the swap).
+
+Flat timing of top-eco-r12h with part-eco-r12h passed in both modes at SS
+and FF: setup +15.6 ps at SS and hold +2.2 ps at FF in the functional mode
+(+8.2 ps across partition edges).
+
 Before and after
 ----------------
 
@@ -107,7 +164,9 @@ inputs, 243 at the partition's edge and 579 others. They draw 0.27 mW
 The eco partition (part-eco-r12h) added 228 cells, removed 67 and moved none,
 and holds 5,336.3 um2 of cells. The top (top-r12h) holds 3,391.0 um2 of its
 own cells with 2,754 hold cells (981 scan hop, 215 SRAM input, 784 partition
-edge, 774 other), against 3,882.7 um2 and 8,105 in top-clean6.
+edge, 774 other), against 3,882.7 um2 and 8,105 in top-clean6, and the
+engine draws 268.87 mW (292.56 mW), with setup +21.6 ps and hold +2.5 ps
+in its sign-off run.
 
 What failed or went unchecked
 -----------------------------
@@ -118,4 +177,9 @@ What failed or went unchecked
   had started from. Its SPEF differs in its date line alone, which the eco
   start's checksum reads, so the eco top was built with ``make -o`` on the
   eco partition's results rather than build the eco partition again.
+* The top's sign-off run failed as above, and the eco top has no full
+  sign-off run. The clock-port measurement, the target checks of the top and the
+  hand-off were not run on these builds.
+* Flat timing was run on the top before the final stage's swap, which
+  makes one scan input path of ``u_part0`` faster.
 * No power was recovered by sizing down or by a threshold swap.
