@@ -148,3 +148,5 @@ top-r12h,sbe_engine,base,signoff,0.021593,0.0,0.002503,,0,92490.9,release 1.2 to
 top-eco-r12h,sbe_engine,eco,6_final,,,,,,,eco top of top-r12h built (75 added 36 removed 0 moved; the final stage swapped one delay cell); frozen 7 of 7 alone; no sign-off run
 flat-r12h,sbe_engine,base,flat,0.0171,0.0,0.0025,,,,flat timing of top-r12h with part-r12h: PASS in both modes at SS and FF; hold across partition edges +8.5 ps
 flat-eco-r12h,sbe_engine,eco,flat,0.0156,0.0,0.0022,,,,flat timing of top-eco-r12h with part-eco-r12h: PASS in both modes at SS and FF; hold across partition edges +8.2 ps
+ci-8174cb5,all,base,ci,,,,,,,.ci/run in a fresh clone of 8174cb5 with an empty HOME beside sign-off and layout runs: failed on the probe build's 900 s limit
+ci-7243367,all,base,ci,,,,,,,.ci/run in a fresh clone of 7243367 with an empty HOME beside sign-off and layout runs: passed in 1370 s
