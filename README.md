@@ -55,8 +55,8 @@ estimate.
 | partition instances | about 24,000 | 32,630 after synthesis, 35,879 placed | part-r12h |
 | top instances | about 12,000 | 19,099 after synthesis, 22,597 placed | top-r12h |
 | partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 61.3 % routed, ratio 1.103 | part-r12h |
-| SLVT share of cells | at most 32 % at each level | partition 16.2 % | part-r12h target check |
-| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | clean run 6 target checks (floorplan unchanged) |
+| SLVT share of cells | at most 32 % at each level | partition 16.2 %, top 19.0 % | part-r12h, top-r12h target checks |
+| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | top-r12h target checks |
 | routing | partition M1 to M6, top to M7 | 0 violations; DRC and LVS pass in both partition revisions and in the top | part-r12h, part-eco-r12h, top-r12h |
 | scan | every chain shifts | 5,217 of 5,217 (partition) and 25,607 of 25,607 (engine) scan flops | part-r12h, top-r12h |
 | testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass in both partition revisions and in the top | part-r12h, part-eco-r12h, top-r12h |
@@ -127,8 +127,8 @@ Open:
     SRAMs (142.2, 160.1). Release 1.1 read 1.94 % and 2.18 %.
   The eco top is built (75 cells added, 36 removed, none moved) on the top
   before the swap, with the swap made again in its own final stage. Its
-  frozen check alone was run (7 of 7). The clock-port measurement and the
-  target checks of the top were not run on this build. The hand-off views and `doc/integration.rst` are still
+  frozen check alone was run (7 of 7). The clock-port measurement was not
+  run on this build. The hand-off views and `doc/integration.rst` are still
   release 1.1's.
 - The tolerance run is a listed miss of the probe build: the locked probe
   file holds the acceptance limit in 21 bits, and the run's limit goes
