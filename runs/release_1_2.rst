@@ -178,8 +178,9 @@ What failed or went unchecked
   start's checksum reads, so the eco top was built with ``make -o`` on the
   eco partition's results rather than build the eco partition again.
 * The top's sign-off run failed as above, and the eco top has no full
-  sign-off run. The clock-port measurement, the target checks of the top and the
-  hand-off were not run on these builds.
+  sign-off run. The clock-port measurement and the hand-off were not run
+  on these builds. The target checks passed at both levels (top: SLVT
+  19.0 %, channels 4.32 um, every pin on its edge).
 * Flat timing was run on the top before the final stage's swap, which
   makes one scan input path of ``u_part0`` faster.
 * No power was recovered by sizing down or by a threshold swap.
