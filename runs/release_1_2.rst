@@ -181,6 +181,6 @@ What failed or went unchecked
   sign-off run. The clock-port measurement and the hand-off were not run
   on these builds. The target checks passed at both levels (top: SLVT
   19.0 %, channels 4.32 um, every pin on its edge).
-* Flat timing was run on the top before the final stage's swap, which
+* Flat timing of the base revision ran on the top before the final stage's swap, which
   makes one scan input path of ``u_part0`` faster.
 * No power was recovered by sizing down or by a threshold swap.
