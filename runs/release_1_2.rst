@@ -86,6 +86,13 @@ compared) passed every check, frozen included:
     PASS  frozen       7 of 7 items passed
     SIGNOFF PASS sbe_partition-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+and its ``--release`` run afterwards:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sbe_partition-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The top's sign-off run of top-r12h failed three items:
 
 ::

@@ -143,7 +143,7 @@ top-r12d,sbe_engine,base,5_route,0.0099,0.0,0.0115,,,,top-clean7 built again fro
 top-r12e,sbe_engine,base,5_route,,,,,,,top-r12d's routed top with the routed stage allowed 1500 buffers: 1157 hold buffers; cells 3578.5 um2 before its incremental route
 ci-3bf32a5,all,base,ci,,,,,,,.ci/run in a fresh clone of 3bf32a5 with an empty HOME beside the dev top build: passed in 792 s
 part-r12h,sbe_partition,base,signoff,0.013816,0.0,0.005136,,0,18398.8,release 1.2 build (inputs of aa84346; hold by need): signoff run --release SIGNOFF PASS; cells 5320.0 um2 with 1966 hold cells; power 60.66 mW; SLVT 16.2 %
-part-eco-r12h,sbe_partition,eco,signoff,0.01091,0.0,0.004648,,0,18398.8,eco of part-r12h: SIGNOFF PASS in the record run (frozen 7 of 7); 228 added 67 removed 0 moved; cells 5336.3 um2; power 60.68 mW
+part-eco-r12h,sbe_partition,eco,signoff,0.01091,0.0,0.004648,,0,18398.8,eco of part-r12h: SIGNOFF PASS in the record run and with --release (frozen 7 of 7); 228 added 67 removed 0 moved; cells 5336.3 um2; power 60.68 mW
 top-r12h,sbe_engine,base,signoff,0.021593,0.0,0.002503,,0,92490.9,release 1.2 top on part-r12h (inputs of aa84346): SIGNOFF FAIL on ir (3.32 % VDD and 2.30 % VSS at the clock root between the middle SRAMs); clocks (68.8 ps at 8 best-vector registers) and electrical (347.9 ps at one delay cell); cells 3391.0 um2; engine 268.87 mW; routed stage 596 delay cells for 593 endpoints
 top-eco-r12h,sbe_engine,eco,6_final,,,,,,,eco top of top-r12h built (75 added 36 removed 0 moved; the final stage swapped one delay cell); frozen 7 of 7 alone; no sign-off run
 flat-r12h,sbe_engine,base,flat,0.0171,0.0,0.0025,,,,flat timing of top-r12h with part-r12h: PASS in both modes at SS and FF; hold across partition edges +8.5 ps

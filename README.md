@@ -33,8 +33,8 @@ part-eco-r12h and top-r12h; record in `runs/release_1_2.rst`). They were
 made in one build folder, not a fresh clone: each stage was built or rebuilt
 as its inputs changed, and every input equals its file at commit aa84346,
 except the top's final stage, whose delay-cell swap came with 8174cb5
-(section Status). `sbe_partition` is signed off in both revisions, base with
-`signoff run --release` and eco with a sign-off run that wrote the record.
+(section Status). `sbe_partition` is signed off in both revisions, each with
+`signoff run --release` after a run that wrote its record.
 `sbe_engine` is not signed off: its sign-off run of top-r12h failed on one
 data slew, eight clock pins' slew and the static drop, and its eco revision
 has no sign-off run of this build. Where the top gives no figure of its
@@ -91,8 +91,8 @@ Closed:
   results, the final pass of a run of no step pass).
 - `sbe_partition`, base revision: SIGNOFF PASS with `--release` on
   part-r12h, every goal met (5,320.0 um2 and 60.66 mW against 5,400 and
-  64.5). Eco revision: SIGNOFF PASS on part-eco-r12h (228 added, 67
-  removed, 0 moved; 5,336.3 um2, 60.68 mW, setup +10.9 ps after clean run
+  64.5). Eco revision: SIGNOFF PASS with `--release` on part-eco-r12h
+  (228 added, 67 removed, 0 moved; 5,336.3 um2, 60.68 mW, setup +10.9 ps after clean run
   7's -0.8 ps).
 - Hold repaired by need with the kit's delay cells at both levels
   (floorplan and budgets, section Hold buffers): the partition holds 1,966
