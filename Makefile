@@ -210,7 +210,7 @@ $(sbe_engine_STAMPS)/1_synth.sha: $(PARTITION_VIEWS)/sbe_partition.lef \
   $(PARTITION_VIEWS)/sbe_partition_slow.lib $(PARTITION_VIEWS)/sbe_partition_fast.lib
 $(sbe_engine_STAMPS)/3_1_place_gp_skip_io.sha: flow/sbe_engine/scan_stitch.tcl
 $(sbe_engine_STAMPS)/3_place.sha: flow/sbe_engine/report.tcl
-$(sbe_engine_STAMPS)/4_cts.sha: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl
+$(sbe_engine_STAMPS)/4_cts.sha: flow/sbe_engine/cts_pre.tcl flow/sbe_engine/cts_post.tcl flow/sbe_engine/clock_leaf_macros.tcl
 $(sbe_engine_STAMPS)/5_1_grt.sha: flow/sbe_engine/route.mk flow/sbe_engine/grt_pre.tcl flow/sbe_engine/grt_post.tcl \
   flow/common/hold_hops.tcl
 
@@ -519,16 +519,25 @@ $(ECO_WORK)/objects/eco_cone.blif: $(ECO_RESULTS)/1_synth.v $(ECO_STAMPS)/eco_co
 # sign-off's frozen check. The base results are summed on every run, never
 # made from here, and copied again when a sum changes. The copy must match
 # those sums.
+# The SPEF is summed without its *DATE line, which each extraction writes
+# anew, so that a base rebuilt to the same layout does not start the edit
+# again.
 ECO_START_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 1_synth.v
+start_sums = for file in $(1); do \
+    case $$file in \
+      *.spef) echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -d ' ' -f 1)  $$file";; \
+      *) sha256sum $$file;; \
+    esac; \
+  done
 
 $(ECO_START)/base.sha256: FORCE
 	+@mkdir -p $(ECO_START)
-	+@cd $(ECO_BASE) && sha256sum $(ECO_START_FILES) > $@.new
+	+@cd $(ECO_BASE) && $(call start_sums,$(ECO_START_FILES)) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_START)/6_final.odb: $(ECO_START)/base.sha256
 	cp $(addprefix $(ECO_BASE)/,$(ECO_START_FILES)) $(ECO_START)/
-	cd $(ECO_START) && sha256sum --check --strict base.sha256
+	cd $(ECO_START) && $(call start_sums,$(ECO_START_FILES)) | cmp - base.sha256
 
 # The edit is written as the fill stage, and the flow's final report then
 # writes the netlist, parasitics and reports as for the base revision.
@@ -643,12 +652,12 @@ TOP_ECO_START_FILES := $(ECO_START_FILES)
 
 $(TOP_ECO_START)/base.sha256: FORCE
 	+@mkdir -p $(TOP_ECO_START)
-	+@cd $(TOP_ECO_BASE) && sha256sum $(TOP_ECO_START_FILES) > $@.new
+	+@cd $(TOP_ECO_BASE) && $(call start_sums,$(TOP_ECO_START_FILES)) > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_ECO_START)/6_final.odb: $(TOP_ECO_START)/base.sha256
 	cp $(addprefix $(TOP_ECO_BASE)/,$(TOP_ECO_START_FILES)) $(TOP_ECO_START)/
-	cd $(TOP_ECO_START) && sha256sum --check --strict base.sha256
+	cd $(TOP_ECO_START) && $(call start_sums,$(TOP_ECO_START_FILES)) | cmp - base.sha256
 
 $(filter-out $(ECO_RTL),$(TOP_ECO_RTL)): $(ECO_SRC)/patches.txt
 	@test -e $@

@@ -503,6 +503,7 @@ foreach entry $::macro_clock_pins {
 }
 
 source $::env(PROJECT_ROOT)/flow/common/clock_leaf.tcl
+source $::env(LEVEL_DIR)/clock_leaf_macros.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_branch.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_restitch.tcl
 

@@ -1,9 +1,36 @@
-# The top's grid is the common one up to M6 in the spine, with a mesh on M7
-# to M9 over the whole die. Bumps feed the M9 straps.
-set pdn_pin_layers {M9}
-set pdn_macro_masters {fakeregfile_128x64 fakeram7_256x32}
+# The top's grid: the partition's rails and straps up to M6 in the spine,
+# with a mesh on M7 to M9 over the whole die. Bumps feed the M9 straps.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
 
-source $::env(PROJECT_ROOT)/flow/common/pdn.tcl
+# standard cell rails and straps
+# The rows between the two position SRAMs run from x 141.858 to 148.608 um.
+# With the partition's M5 offset of 0.3 um, their only M5 pair stood at
+# 146.04 um, 4.2 um from the rows' west end, and the tree's root buffer
+# with the 32 tap buffers of the best vector's clock gates, legalized
+# together at that end, read 23.2 mV on VDD and 16.1 mV on VSS (top-r12h).
+# At 2.0 um a pair stands within 0.6 um of each end of those rows, and no
+# row of the spine ends more than 2.7 um from a pair (4.5 um before).
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs
+# Their VDD and VSS pins are M4 rails across the whole macro, as in the
+# partition, so M5 straps at twice the core density cross them and drop
+# onto the M6 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
