@@ -367,6 +367,14 @@ M8    horizontal  1.6        8.0                 whole die
 M9    vertical    1.6        8.0                 whole die, block pins
 ===== =========== ========== =================== ==========================================
 
+The spine's M5 pairs stand 2.0 um past each multiple of 5.4 um, where the
+partition's stand 0.3 um past it. The rows between the two position SRAMs
+run from x = 141.858 to 148.608 um, and at that offset a pair stands
+within 0.6 um of each of their ends. No row of the spine ends more than
+2.7 um from a pair. The clock tree's root and the taps of the best
+vector's clock gates stand in those rows, and with the partition's offset
+their only pair was 4.2 um from the rows' west end.
+
 The partitions' supply pins are M6 rails across the whole block. The M7
 straps of the mesh cross them, and a macro grid adds the M6 to M7 vias
 there. The SRAMs' M4 rails are crossed by their own M5 straps. The vias
@@ -425,6 +433,10 @@ of the tree is built by the post-tree hook.
   and its 25 fF of pin load stays off their leaves.
 * Leaf buffers that the builder left far from their registers are moved
   to them by the clock-leaf step of the partition, before the repair.
+* A leaf whose registers stand on both sides of an SRAM is split there:
+  its registers are grouped so that the straight line between two
+  registers of a group crosses no macro, and each group past the largest
+  gets a copy of the leaf buffer in its middle, on the same parent net.
 
 The balance is judged at the slow corner. The port budgets are then read
 again against the built tree, and timing is repaired at both corners.
