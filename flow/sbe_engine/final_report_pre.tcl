@@ -40,3 +40,99 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 996 "final: $swapped delay cells swapped to low threshold"
+
+# hold short at either corner
+# The routed stage mends hold at FF alone. In top-r12i sign-off then read
+# -0.06 ps of hold at SS from the input port cpl_data[156] through its port
+# buffer (BUFx2, LVT) into u_load_stream/pin_data[156], and 4.8 ps on
+# cpl_data[168], where this stage read +18.2 and +23.0 ps. A port's budget
+# counts from the register whose clock arrival is nearest the mean
+# (at_mean_arrival in the constraints). The flow's constraints keep the
+# register chosen when the tree was built, whose arrival stands 18 ps
+# after the routed mean at SS here; sign-off chooses it again on the final
+# layout. So a port's hold is judged here less the distance of that
+# register from the mean at each corner. On every path under 5 ps at SS or
+# 3 ps at FF, the cell nearest the endpoint that is no register and has a
+# twin of the next higher threshold (SLVT to LVT, LVT to RVT) takes it, as
+# long as the worst setup path through it keeps 20 ps at SS. The twin has
+# the same footprint and pins, so no wire changes.
+source /opt/signoff/sdc.tcl
+set sdc_file [open $::env(RESULTS_DIR)/6_1_fill.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+# {clock {corner ps}}: the reference register's arrival less the mean
+set reference_offset {}
+foreach clock {core_clk fab_clk} {
+  if {![regexp "set_input_delay \\S+ -clock \\\[get_clocks \\{$clock\\}\\\] \\S+ \\S+ -reference_pin \\\[get_pins \\{(\\S+)\\}\\\]" \
+          $sdc_text -> reference]} {
+    utl::error FLW 940 "final: no reference pin of $clock in 6_1_fill.sdc"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [[get_pins $reference] vertices] 0] rise 1] $clock]
+  dict for {corner mean} $means {
+    dict set reference_offset $clock $corner [expr {([dict get $arrivals $corner] - $mean) * 1e12}]
+  }
+  utl::info FLW 929 [format "final: %s budgets from %s, %s ps from the mean arrival" $clock $reference \
+    [join [lmap {corner offset} [dict get $reference_offset $clock] {format "%s %+.1f" $corner $offset}] ", "]]
+}
+
+proc setup_slack_through {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+# The paths are read first: a new path search frees the paths of the one
+# before.
+set short {}
+foreach {scene margin} {slow 5.0 fast 3.0} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max [expr {$margin + 40.0}]] {
+    set slack [get_property $path slack]
+    if {[get_property [get_property $path startpoint] is_port]} {
+      set clock [get_name [get_property $path endpoint_clock]]
+      set slack [expr {$slack - [dict get $reference_offset $clock $scene]}]
+    }
+    if {$slack >= $margin} {
+      continue
+    }
+    set drivers {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend drivers $pin
+      }
+    }
+    lappend short [list $scene $slack [get_full_name [get_property $path endpoint]] $drivers]
+  }
+}
+set raised {}
+foreach entry $short {
+  lassign $entry scene slack endpoint drivers
+  set choice ""
+  foreach pin $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(.+_ASAP7_75t)_(SL|L)$} $master -> stem flavour]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${stem}_[expr {$flavour eq "SL" ? "L" : "R"}]]
+    if {$twin eq "NULL" || [setup_slack_through $pin] < 20.0} {
+      continue
+    }
+    set choice [list $inst $master $twin]
+    break
+  }
+  if {$choice eq ""} {
+    utl::warn FLW 999 [format "final: no cell to slow on the hold path into %s (%.1f ps at %s)" \
+      $endpoint $slack $scene]
+    continue
+  }
+  lassign $choice inst master twin
+  if {[$inst getName] in $raised} {
+    continue
+  }
+  $inst swapMaster $twin
+  lappend raised [$inst getName]
+  utl::info FLW 979 [format "final: %s %s to %s, hold %.1f ps at %s into %s" \
+    [$inst getName] $master [$twin getName] $slack $scene $endpoint]
+}
+utl::info FLW 950 "final: [llength $raised] cells on short hold paths swapped to a higher threshold"
