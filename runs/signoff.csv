@@ -3,20 +3,20 @@ sbe_engine-base,bench_rows_per_cycle,8
 sbe_engine-base,bench_steady_end_ns,76814.8
 sbe_engine-base,bench_steady_start_ns,25142.8
 sbe_engine-base,bench_step_cycles,541.99
-sbe_engine-base,cell_area_um2,3391.02
+sbe_engine-base,cell_area_um2,3439.35
 sbe_engine-base,core_area_um2,92490.9
 sbe_engine-base,die_area_um2,92490.9
 sbe_engine-base,excepted_endpoints,1012
 sbe_engine-base,exceptions,10
-sbe_engine-base,hold_slack_ns,0.002503
+sbe_engine-base,hold_slack_ns,0.0038
 sbe_engine-base,max_delays_ns,0.943
 sbe_engine-base,period_ns,0.943
-sbe_engine-base,power_mw,268.867
-sbe_engine-base,setup_slack_ns,0.021593
+sbe_engine-base,power_mw,269.098
+sbe_engine-base,setup_slack_ns,0.013611
 sbe_engine-base,step_turnaround_cycles,29.99
 sbe_engine-base,synth_cells,19099
 sbe_engine-base,timed_endpoints,21146
-sbe_engine-base,wire_length_um,273838
+sbe_engine-base,wire_length_um,275167
 sbe_engine-eco,bench_rows_per_cycle,8
 sbe_engine-eco,bench_steady_end_ns,76814.8
 sbe_engine-eco,bench_steady_start_ns,25142.8
