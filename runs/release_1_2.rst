@@ -142,6 +142,82 @@ Flat timing of top-eco-r12h with part-eco-r12h passed in both modes at SS
 and FF: setup +15.6 ps at SS and hold +2.2 ps at FF in the functional mode
 (+8.2 ps across partition edges).
 
+Top placed again (top-r12i)
+---------------------------
+
+Two causes were mended, and the top was built again from its floorplan
+(run top-r12i, inputs of commit a3ab02e, in the same build folder, on the
+partition of part-r12h).
+
+* Grid. The rows between the two position SRAMs run from x = 141.858 to
+  148.608 um. The partition's M5 offset of 0.3 um left them one pair, at
+  146.04 um, and their west end 4.2 um from it, fed only along the M1 and
+  M2 rails. The tree's root buffer and the 32 tap buffers of the best
+  vector's clock gates stand at that end. The top now has a grid of its
+  own, with the M5 pairs 2.0 um past each multiple of 5.4 um, which puts a
+  pair within 0.6 um of each end of those rows; no row of the spine ends
+  more than 2.7 um from a pair (4.5 um before). Before the build, the
+  routed top-r12h with its grid made again at the new offset read 12.5 mV
+  on VDD and 14.1 mV on VSS, with sign-off's sources and powers and the
+  routed database's signal wires ignored (an exploration, not a sign-off
+  run).
+* Clock leaves across an SRAM. The failing leaf held 11 registers west of
+  position SRAM A and one (``best[475]``) in the rows east of it. Each leaf
+  of the top is now split where a straight line between two of its
+  registers crosses a macro (``flow/sbe_engine/clock_leaf_macros.tcl``).
+  In top-r12i six leaves were split so, with six buffers added:
+
+::
+
+    [INFO FLW-0938] clkbuf_leaf_17_u_best_vector\/best_clk split at a macro into leaves of 23, 1 registers
+    [INFO FLW-0939] 6 clock leaves split at macros, 6 leaf buffers added
+
+The tree's step read setup +14.6 ps and hold +7.3 ps. Global routing had
+no overflow and read setup -3.3 ps on paths from ``return_valid[0]`` into
+the step controller, and hold -5.5 ps at an SRAM input. The routed stage
+found 553 endpoints under 3 ps of hold at FF, 547 of them partition-edge
+captures, added 553 delay cells and ended its incremental route with no
+violation. The flow's final report read setup +13.6 ps and hold +3.8 ps.
+
+The first sign-off run on it (``--record`` with the layout-bearing checks
+only) passed the drop (1.79 % on VDD at ``u_part2`` and 2.01 % on VSS at
+``u_part1``, each at the partition's centre line), the clock slew (40.0 ps)
+and the data slew (303.4 ps at SS), and failed hold at SS by 0.06 ps on the
+input port ``cpl_data[156]`` into ``u_load_stream/pin_data[156]``, where the
+flow read +18.2 ps. A port's budget counts from the register whose clock
+arrival is nearest the mean; the flow's constraints keep the register
+chosen when the tree was built, whose arrival now stands 18.2 ps after the
+routed mean at SS and 11.8 ps at FF, while sign-off chooses it again on the
+final layout. The routed stage mends hold at FF only. The final stage now
+also judges hold at SS (5 ps) and FF (3 ps), ports against the routed mean,
+and gives the last non-register cell of each short path its twin of the
+next higher threshold where setup through it keeps 20 ps
+(``flow/sbe_engine/final_report_pre.tcl``). On top-r12i it swapped three
+port buffers:
+
+::
+
+    [INFO FLW-0929] final: core_clk budgets from g_port[1].dn_data_held[24]$_DFF_P_/CLK, slow +18.2, fast +11.8 ps from the mean arrival
+    [INFO FLW-0979] final: input267 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold -0.0 ps at slow into u_load_stream/pin_data[156]$_DFF_P_/D
+    [INFO FLW-0979] final: input280 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold 4.8 ps at slow into u_load_stream/pin_data[168]$_DFF_P_/D
+    [INFO FLW-0979] final: input363 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold 2.4 ps at fast into u_load_stream/pin_data[242]$_DFF_P_/D
+
+The record run on the final database made again with these swaps passed
+all eleven checks it ran:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... cell_area_um2=3439.3 ... power_mw=269.1 period_ns=0.943 setup_slack_ns=0.013611 hold_slack_ns=0.0038 ...
+
+The top holds 3,439.3 um2 of its own cells, 3,182 of them hold cells
+(976 scan hop, 426 SRAM input, 703 partition edge, 1,077 other), against
+3,391.0 um2 and 2,754 in top-r12h. The target checks passed (SLVT 18.6 %,
+channels 4.32 um, every pin on its edge). The routed top is in
+``runs/sbe_engine_route_r12i.png``.
+
 Before and after
 ----------------
 

@@ -21,20 +21,20 @@ sbe_engine-eco,bench_rows_per_cycle,8
 sbe_engine-eco,bench_steady_end_ns,76814.8
 sbe_engine-eco,bench_steady_start_ns,25142.8
 sbe_engine-eco,bench_step_cycles,541.99
-sbe_engine-eco,cell_area_um2,3885.1
+sbe_engine-eco,cell_area_um2,3443.75
 sbe_engine-eco,core_area_um2,92490.9
 sbe_engine-eco,die_area_um2,92490.9
-sbe_engine-eco,excepted_endpoints,1008
+sbe_engine-eco,excepted_endpoints,1012
 sbe_engine-eco,exceptions,10
-sbe_engine-eco,hold_slack_ns,0.003176
+sbe_engine-eco,hold_slack_ns,0.003391
 sbe_engine-eco,max_delays_ns,0.943
 sbe_engine-eco,period_ns,0.943
-sbe_engine-eco,power_mw,292.621
-sbe_engine-eco,setup_slack_ns,0.043024
+sbe_engine-eco,power_mw,269.175
+sbe_engine-eco,setup_slack_ns,0.010171
 sbe_engine-eco,step_turnaround_cycles,29.99
-sbe_engine-eco,synth_cells,19162
-sbe_engine-eco,timed_endpoints,21142
-sbe_engine-eco,wire_length_um,278537
+sbe_engine-eco,synth_cells,19114
+sbe_engine-eco,timed_endpoints,21162
+sbe_engine-eco,wire_length_um,276281
 sbe_partition-base,bench_rows_per_cycle,8
 sbe_partition-base,bench_steady_end_ns,76814.8
 sbe_partition-base,bench_steady_start_ns,25142.8

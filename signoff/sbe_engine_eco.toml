@@ -22,7 +22,7 @@ except = [
   "u_ahb_slave/_2514_", "u_ahb_slave/_2515_", "u_ahb_slave/_2516_", "u_ahb_slave/_2517_", "u_ahb_slave/_2518_", "u_ahb_slave/_2519_",
   "u_ahb_slave/_2520_", "u_ahb_slave/_2522_", "u_ahb_slave/_2523_", "u_ahb_slave/_2524_", "u_ahb_slave/_2525_", "u_ahb_slave/_2526_"
 ]
-reason = "the ID value changes bits 1:0 of the read data register, so the edit replaces their input select: 75 cells are added beside it, and the 36 cells that the new select leaves without loads are removed (names of the base netlist, from the eco stage's reports/eco_changes.rpt of top-eco-r12h); no start cell moves, and the netlist is not kept because the select changes"
+reason = "the ID value changes bits 1:0 of the read data register, so the edit replaces their input select: 75 cells are added beside it, and the 36 cells that the new select leaves without loads are removed (names of the base netlist, from the eco stage's reports/eco_changes.rpt of top-eco-r12h, and the same in top-eco-r12i); no start cell moves, and the netlist is not kept because the select changes"
 
 [[macro]]
 name = "sbe_partition"
