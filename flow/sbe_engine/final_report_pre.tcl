@@ -136,3 +136,69 @@ foreach entry $short {
     [$inst getName] $master [$twin getName] $slack $scene $endpoint]
 }
 utl::info FLW 950 "final: [llength $raised] cells on short hold paths swapped to a higher threshold"
+
+# setup of paths that leave a partition
+# In top-r12i sign-off read +14.3 ps of setup at SS from u_part3's
+# scan_out[1] to the port scan_out[1] through the partition's timing view,
+# and flat timing of both netlists -2.2 ps on the same path, whose
+# partition output buffer drives 31.6 fF of the top's wire at 214 ps of
+# slew. On every path from a partition output under 25 ps at SS (a port
+# judged against the mean clock arrival, as above), each of the
+# top's cells after the partition takes the twin of the next lower
+# threshold (RVT to LVT, LVT to SLVT), as long as hold through it keeps
+# 5 ps at FF. As above, the paths are read first.
+proc hold_slack_through {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay min -scenes fast -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+set leaving {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max 65.0] {
+  set slack [get_property $path slack]
+  if {[get_property [get_property $path endpoint] is_port]} {
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [expr {$slack - [dict get $reference_offset $clock slow]}]
+  }
+  if {$slack >= 25.0} {
+    continue
+  }
+  set after_partition 0
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock]} {
+      set after_partition [expr {[$master getName] eq "sbe_partition"}]
+      set drivers {}
+    } elseif {$after_partition} {
+      lappend drivers $pin
+    }
+  }
+  if {$after_partition && [llength $drivers]} {
+    lappend leaving [list $slack [get_full_name [get_property $path endpoint]] $drivers]
+  }
+}
+set quickened {}
+foreach entry $leaving {
+  lassign $entry slack endpoint drivers
+  foreach pin $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[$inst getName] in $quickened || [[$inst getMaster] isSequential]
+        || ![regexp {^(.+_ASAP7_75t)_(R|L)$} $master -> stem flavour]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${stem}_[expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$twin eq "NULL" || [hold_slack_through $pin] < 5.0} {
+      continue
+    }
+    $inst swapMaster $twin
+    lappend quickened [$inst getName]
+    utl::info FLW 930 [format "final: %s %s to %s, setup %.1f ps at slow into %s" \
+      [$inst getName] $master [$twin getName] $slack $endpoint]
+  }
+}
+utl::info FLW 917 "final: [llength $quickened] cells after a partition output swapped to a lower threshold"
