@@ -203,7 +203,22 @@ port buffers:
     [INFO FLW-0979] final: input363 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold 2.4 ps at fast into u_load_stream/pin_data[242]$_DFF_P_/D
 
 The record run on the final database made again with these swaps passed
-all eleven checks it ran:
+all eleven checks it ran, and the full run with ``--release`` passed (30
+passed; record 20 of 20). Flat timing of that database with part-r12h then
+failed one path in the functional mode at SS: from ``u_part3``'s register
+``g_slice[2].u_mac/field_odd[10]`` through its ``scan_out[1]`` to the port
+``scan_out[1]``, -2.2 ps, where sign-off through the partition's timing view
+read +14.3 ps. The partition's output buffer (``BUFx2``) drives 31.6 fF of
+the top's wire to the first top buffer there, at 214 ps of slew. The final
+stage now also takes each top cell after a partition output, on paths under
+25 ps of setup at SS (ports again against the routed mean), to the next
+lower threshold where hold through it keeps 5 ps at FF. On top-r12i it
+swapped the two buffers of that path (``place2743`` ``BUFx3`` LVT to SLVT,
+``wire1032`` ``BUFx16f`` RVT to LVT), and the stage's own timing of the port
+rose by 35.2 ps. The run record of the sign-off runs on that database
+follows.
+
+The record run before that last change:
 
 ::
 
