@@ -30,7 +30,7 @@ sbe_engine-eco,hold_slack_ns,0.003391
 sbe_engine-eco,max_delays_ns,0.943
 sbe_engine-eco,period_ns,0.943
 sbe_engine-eco,power_mw,269.175
-sbe_engine-eco,setup_slack_ns,0.010171
+sbe_engine-eco,setup_slack_ns,0.014484
 sbe_engine-eco,step_turnaround_cycles,29.99
 sbe_engine-eco,synth_cells,19114
 sbe_engine-eco,timed_endpoints,21162
