@@ -9,7 +9,8 @@ HANDOFF_ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # a database that two runs gave alike is named by the later one
 HANDOFF_RUNS ?= 5116cdc4bc7e:part-route4 68cf8d14188c:top-base2-final 2b187eb787de:part-eco1 4ad5db0d49e6:part-clean1 b880d1075910:top-clean1 275831935c94:part-clean2 56f6c8bde8bc:top-clean2 7cbad713413e:part-eco-clean2 bef13c45d473:part-clean4 cb236a2e248d:top-clean4 c62f4e523e37:part-eco-clean4 bef13c45d473:part-clean5 c62f4e523e37:part-eco-clean5 4b963818171d:top-clean5 \
   275831935c94:part-clean6 7cbad713413e:part-eco-clean6 cb236a2e248d:top-clean6 3ff7f6c79691:top-eco-clean6 \
-  75136cc07176:part-r12h 29e78185523c:part-eco-r12h 974370d2e39f:top-r12h
+  75136cc07176:part-r12h 29e78185523c:part-eco-r12h 974370d2e39f:top-r12h \
+  5b02b69580cc:top-r12i 29fb34c12dfc:top-eco-r12i
 export HANDOFF_RUNS
 
 HANDOFF_ENGINE_ECO := $(TOP_ECO_WORK)

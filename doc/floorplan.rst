@@ -577,6 +577,27 @@ out the buffers inside submodules. At the tree of top-clean5 the other
 classes hold 2,144. A cap of 30 % would allow 6,581 buffers, only 23 more
 than the repair inserted, so the top keeps its cap of 40 %.
 
+Threshold swaps on the top's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's final stage times the routed wires from an extraction of its
+own and swaps cells between threshold flavours, which share footprint and
+pins, so that no wire changes (``flow/sbe_engine/final_report_pre.tcl``):
+
+* a hold delay cell whose output slew reads over 290 ps takes its LVT
+  twin;
+* on every path under 5 ps of hold at SS or 3 ps at FF, the cell nearest
+  the endpoint that is no register takes the next higher threshold, where
+  setup through it keeps 20 ps at SS;
+* on every path from a partition output under 25 ps of setup at SS, each
+  top cell after the partition takes the next lower threshold, where hold
+  through it keeps 5 ps at FF.
+
+Port paths are judged against the mean clock arrival of the routed top,
+from which sign-off counts the port budgets. The flow's constraints keep
+the reference register chosen when the tree was built, which stood 18.2 ps
+after the routed mean at SS and 11.8 ps at FF in top-r12i.
+
 Scan chains of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -9,15 +9,13 @@ two revisions. The base revision is the frozen design, and the eco revision
 adds the partially inelastic wall of the engine specification, section Late
 change.
 
-Every figure below names the run that produced it. The pin, budget, clock
-and drop figures come from the fifth clean ``make signoff`` (partition run
+Every figure below names the run that produced it. The pin and budget
+tables come from the fifth clean ``make signoff`` (partition run
 part-clean5, top run top-clean5, eco partition part-eco-clean5; record in
-``runs/clean_run5.rst``), whose figures equal those of clean run 4. The
-sixth clean run (part-clean6, part-eco-clean6, top-clean6 and
-top-eco-clean6; ``runs/clean_run6.rst``) gave the same sign-off figures at
-both levels of the base revision and in the eco partition, and in it all
-four configurations passed sign-off, the eco top as an edit of the routed
-base top. The hand-off and its constraints come from clean run 6.
+``runs/clean_run5.rst``) and were not written again since. The hand-off
+and the slacks of its reading check come from the release 1.2 builds
+(part-r12h, part-eco-r12h, top-r12i and top-eco-r12i; record in
+``runs/release_1_2.rst``), each signed off with ``signoff run --release``.
 ``make handoff-files`` writes the pin and budget tables again from the
 current databases.
 
@@ -114,20 +112,19 @@ of 3.67 ns.
 ================ ================= ===================== =======================================================
 revision         level             run                   hand-off
 ================ ================= ===================== =======================================================
-base             ``sbe_partition`` part-clean6           made
-base             ``sbe_engine``    top-clean6            made, models written on part-clean6's partition views
-eco              ``sbe_partition`` part-eco-clean6       made
-eco              ``sbe_engine``    top-eco-clean6        made, models written on part-eco-clean6's partition views
+base             ``sbe_partition`` part-r12h             made
+base             ``sbe_engine``    top-r12i              made, models written on part-r12h's partition views
+eco              ``sbe_partition`` part-eco-r12h         made
+eco              ``sbe_engine``    top-eco-r12i          made, models written on part-eco-r12h's partition views
 ================ ================= ===================== =======================================================
 
-The hand-off of clean run 6 was made by ``make handoff FLOW_VARIANT=base
-PARTITION_VARIANT=base`` in that run's clone after the run, with the
-commits of the hand-off constraints pulled in. No flow step ran again. The
-three SPEF files of each level differ only in their date line (compared on
-all four levels of clean run 5), and the base partition's fast model has
-the shorter clock-to-output (the partition's ``up_valid``: 439 ps at slow,
-317 ps at typical and 248 ps at fast, at the smallest load and slew,
-part-clean5).
+The hand-off of release 1.2 was made by ``make handoff FLOW_VARIANT=base
+PARTITION_VARIANT=base`` in the build folder of those runs, after their
+sign-off. No flow step ran again. The three SPEF files of each level
+differ only in their date line (compared on all four levels of clean run
+5), and the base partition's fast model has the shorter clock-to-output
+(the partition's ``up_valid``: 439 ps at slow, 317 ps at typical and 248 ps
+at fast, at the smallest load and slew, part-clean5).
 
 The reading check times each constraints file in a fresh ``sta`` session
 that reads only the hand-off's netlist, the SPEF of the corner, the kit's
@@ -140,7 +137,7 @@ setup and hold slack of every mode and corner go to ``LEVEL.slacks.csv``.
 The 24 constraints files and their 24 checks take about 8 minutes with
 ``make -j2`` and two threads a session, about 20 s a session.
 
-The figures below come from the hand-off of clean run 6. Every one of the
+The figures below come from the hand-off of release 1.2. Every one of the
 48 figures (both levels and revisions, both modes, three corners, setup and
 hold) equals the worst of sign-off's path and output figures for the same
 database, mode and corner, to the five digits that sign-off prints. The top
@@ -155,14 +152,14 @@ input``.
 ================= ======== ====== ================= ================
 level             revision mode   setup at slow     hold at fast
 ================= ======== ====== ================= ================
-``sbe_partition`` base     func   0.003950 ns       0.010632 ns
-``sbe_partition`` base     shift  3.674048 ns       0.010632 ns
-``sbe_partition`` eco      func   0.013136 ns       0.009536 ns
-``sbe_partition`` eco      shift  3.665357 ns       0.009536 ns
-``sbe_engine``    base     func   0.043629 ns       0.002915 ns
-``sbe_engine``    base     shift  0.636159 ns       0.002915 ns
-``sbe_engine``    eco      func   0.043024 ns       0.003176 ns
-``sbe_engine``    eco      shift  0.587694 ns       0.003176 ns
+``sbe_partition`` base     func   0.013816 ns       0.005136 ns
+``sbe_partition`` base     shift  3.672514 ns       0.005136 ns
+``sbe_partition`` eco      func   0.010910 ns       0.004648 ns
+``sbe_partition`` eco      shift  3.673595 ns       0.004648 ns
+``sbe_engine``    base     func   0.013611 ns       0.003800 ns
+``sbe_engine``    base     shift  0.556065 ns       0.003800 ns
+``sbe_engine``    eco      func   0.014484 ns       0.003391 ns
+``sbe_engine``    eco      shift  0.554970 ns       0.003391 ns
 ================= ======== ====== ================= ================
 
 Partition pins
@@ -289,6 +286,14 @@ partitions after the top's mean, least      3.1 ps        9.9 ps        13.8 ps
 partitions after the top's mean, most       12.9 ps       18.8 ps       22.0 ps
 =========================================== ============= ============= =============
 
+On the release 1.2 builds (part-r12h, and top-r12i reading part-r12h's
+models), ``make clock-ports`` measured a ``core_clk`` skew at the
+partition's port registers of 49.3, 37.5 and 30.3 ps at SS, TT and FF, a
+skew at the top's port registers of 33.3, 32.6 and 33.4 ps on ``core_clk``
+and 9.2, 12.2 and 14.0 ps on ``fab_clk``, and the partitions' registers
+at most 13.4, 14.8 and 18.6 ps after the mean of the top's own (2.0 to
+13.4 ps at SS). The table above was not written again for them.
+
 The partition alone is timed with a ``BUFx4_ASAP7_75t_R`` driving its clock
 pin, while the model's insertion starts at the pin, which explains most of
 the 45 ps between the two means at SS. The top places the partition's
@@ -352,8 +357,8 @@ and 2.25 % in the top.
 =========== ====== ================== ================ ===============
 level       limit  drop               share of limit   run
 =========== ====== ================== ================ ===============
-partition   0.75 % 0.41 % (2.87 mV)   55 %             part-clean5
-top         2.25 % 2.18 % (15.3 mV)   97 %             top-clean5
+partition   0.75 % 0.38 % (2.65 mV)   50 %             part-r12h
+top         2.25 % 2.01 % (14.1 mV)   89 %             top-r12i
 =========== ====== ================== ================ ===============
 
 The top's figure rests on the analysis's model of a partition: its whole
@@ -392,11 +397,11 @@ item                        base                                         eco
 partition RTL               frozen                                       frozen RTL with the patches of ``eco/``
 clamped momentum            0                                            ``-(y1 >>> k)``, ``k`` from ``cfg_word[15:14]``
 ``cfg_word[15:14]``         no load                                      two registers, ``u_update/wall_code_q``
-partition layout            part-clean5                                  a scripted edit of the routed base, at most 300 instances added or moved
+partition layout            part-r12h                                    a scripted edit of the routed base, at most 300 instances added or moved
 pins, outline, clock tree   as placed                                    kept from the base (sign-off's frozen check)
-state of the partition      SIGNOFF PASS (part-clean6)                   SIGNOFF PASS: 224 added, 66 removed, 1 moved (part-eco-clean6)
+state of the partition      SIGNOFF PASS (part-r12h)                     SIGNOFF PASS: 228 added, 67 removed, 0 moved (part-eco-r12h)
 top RTL                     frozen, ID ``0x5BE00001``                    ID ``0x5BE00002``, a patch of ``eco/``
-top layout                  top-clean6, SIGNOFF PASS                     a scripted edit of the routed base top: 54 added, 36 removed, 0 moved; SIGNOFF PASS (top-eco-clean6)
+top layout                  top-r12i, SIGNOFF PASS                       a scripted edit of the routed base top: 75 added, 36 removed, 0 moved; SIGNOFF PASS (top-eco-r12i)
 =========================== ============================================ =====================================================
 
 The revision is fixed by the partition layout that the top merges, and
@@ -414,7 +419,8 @@ The SRAM views are typical only, and the top is timed on the partition's
 models, so these figures are estimates:
 
 * the partition's and the top's sign-off slacks and every timing figure of
-  the top (part-clean5, part-eco-clean5, top-clean5),
+  the top (part-r12h, part-eco-r12h, top-r12i, top-eco-r12i; the clocks
+  table of part-clean5 and top-clean5),
 * the top's clock arrivals and the partitions' offsets in the clocks table,
   which rest on the partition's models (part-clean5's models on top-clean5),
 * the Liberty models of both levels, which carry the SRAMs' typical delays

@@ -146,7 +146,7 @@ Top placed again (top-r12i)
 ---------------------------
 
 Two causes were mended, and the top was built again from its floorplan
-(run top-r12i, inputs of commit a3ab02e, in the same build folder, on the
+(run top-r12i, inputs of commit a56bf91, in the same build folder, on the
 partition of part-r12h).
 
 * Grid. The rows between the two position SRAMs run from x = 141.858 to
@@ -215,8 +215,44 @@ stage now also takes each top cell after a partition output, on paths under
 lower threshold where hold through it keeps 5 ps at FF. On top-r12i it
 swapped the two buffers of that path (``place2743`` ``BUFx3`` LVT to SLVT,
 ``wire1032`` ``BUFx16f`` RVT to LVT), and the stage's own timing of the port
-rose by 35.2 ps. The run record of the sign-off runs on that database
-follows.
+rose by 35.2 ps. On that final database (sha256 5b02b69580cc), a record
+run of the layout-bearing checks gave the same figures, and then:
+
+::
+
+    $ signoff run signoff/sbe_engine.toml --release -j 6
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2241 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sbe_engine-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing of it with part-r12h passed in both modes at SS and FF:
+
+::
+
+    sbe_engine func slow: setup WNS 9.4 ps TNS 0.0 ps (0 endpoints), hold WNS 9.4 ps TNS 0.0 ps (0 endpoints), 2 unconstrained endpoints, setup across partition edges 9.4 ps, hold across partition edges 24.1 ps: PASS
+    sbe_engine func fast: setup WNS 165.1 ps TNS 0.0 ps (0 endpoints), hold WNS 3.8 ps TNS 0.0 ps (0 endpoints), 2 unconstrained endpoints, setup across partition edges 165.1 ps, hold across partition edges 5.2 ps: PASS
+    sbe_engine shift slow: setup WNS 556.1 ps TNS 0.0 ps (0 endpoints), hold WNS 9.4 ps TNS 0.0 ps (0 endpoints), 2 unconstrained endpoints, setup across partition edges 5486.4 ps, hold across partition edges 24.1 ps: PASS
+    sbe_engine shift fast: setup WNS 745.2 ps TNS 0.0 ps (0 endpoints), hold WNS 3.8 ps TNS 0.0 ps (0 endpoints), 2 unconstrained endpoints, setup across partition edges 5642.1 ps, hold across partition edges 5.2 ps: PASS
+
+Its worst setup path is again a partition register to a scan-out port,
+``u_part3``'s ``scan_out[2]``, where sign-off through the view read
++37.4 ps: the view reads such paths 16 to 28 ps more optimistically than
+flat timing, and the cause was not found.
+
+The eco top (top-eco-r12i) was made by its script on that database: 75
+cells added, 36 removed and none moved, the same 36 as in top-eco-r12h, so
+the frozen list stands. Its final stage swapped no cell. Its record run of
+the layout-bearing checks passed all twelve, frozen 7 of 7 included (setup
++14.5 ps, hold +3.4 ps, 3,443.8 um2, 269.18 mW). Its run with ``--release`` then
+passed (``SIGNOFF PASS sbe_engine-eco: 31 passed; not applicable: antenna,
+rebuilt, faults``; record 20 of 20). Flat timing of
+it with part-eco-r12h passed in both modes at SS and FF (setup +8.0 ps,
+hold +3.4 ps, +4.9 ps across partition edges). Scan shift passed through
+every chain in both revisions (25,607 and 25,615 scan flops; the eco
+partition alone 5,219), and the
+target checks passed in both (top SLVT 18.6 % and 18.7 %).
 
 The record run before that last change:
 
@@ -272,13 +308,25 @@ What failed or went unchecked
 * The base partition was built again from its routed stage at 13:42, after
   the routed stage's script changed: that stage changed no cell, and the
   final database came out byte for byte equal to the one the eco partition
-  had started from. Its SPEF differs in its date line alone, which the eco
-  start's checksum reads, so the eco top was built with ``make -o`` on the
-  eco partition's results rather than build the eco partition again.
-* The top's sign-off run failed as above, and the eco top has no full
-  sign-off run. The clock-port measurement and the hand-off were not run
-  on these builds. The target checks passed at both levels (top: SLVT
-  19.0 %, channels 4.32 um, every pin on its edge).
-* Flat timing of the base revision ran on the top before the final stage's swap, which
-  makes one scan input path of ``u_part0`` faster.
+  had started from. Its SPEF differs in its date line alone. The eco
+  start's checksum now skips that line; with the start files compared to
+  the base's (equal but for the date line), the eco partition's stages were
+  marked current with ``make -t``, and so were the base partition's GDS
+  and typical model, streamed and written at 13:20 from the same database.
+* top-r12h, top-eco-r12h and the first top-r12i final database are not
+  signed off; their runs are kept in ``runs/runs.csv``.
+* The hand-off (``make handoff``) was made from these four builds after
+  their sign-off, and each of its 48 slacks equals sign-off's. The pin and
+  budget tables of the integration reference were not written again.
+* The partition-edge captures of the top still lose more hold after
+  global routing than their margin there: the routed stage mended 553
+  endpoints, 547 of them at the edge.
+* The view's optimism on partition-to-scan-out paths (16 to 28 ps against
+  flat timing) is not explained, and only the worst such path was mended.
 * No power was recovered by sizing down or by a threshold swap.
+* ``flow/sbe_engine/clock_leaf_macros.tcl`` repeats the leaf split of
+  ``flow/common/clock_leaf.tcl`` (39 lines), and the top's
+  ``flow/sbe_engine/pdn.tcl`` the rails and straps of
+  ``flow/common/pdn.tcl`` with another M5 offset: a shared procedure in the
+  common files would have built the signed-off partition again. They are
+  to be merged when the partition is next built.

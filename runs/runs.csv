@@ -150,3 +150,11 @@ flat-r12h,sbe_engine,base,flat,0.0171,0.0,0.0025,,,,flat timing of top-r12h with
 flat-eco-r12h,sbe_engine,eco,flat,0.0156,0.0,0.0022,,,,flat timing of top-eco-r12h with part-eco-r12h: PASS in both modes at SS and FF; hold across partition edges +8.2 ps
 ci-8174cb5,all,base,ci,,,,,,,.ci/run in a fresh clone of 8174cb5 with an empty HOME beside sign-off and layout runs: failed on the probe build's 900 s limit
 ci-7243367,all,base,ci,,,,,,,.ci/run in a fresh clone of 7243367 with an empty HOME beside sign-off and layout runs: passed in 1370 s
+ci-aceb1f0,all,base,ci,,,,,,,.ci/run in a fresh clone of aceb1f0 with an empty HOME beside the top's layout build: passed in 1367 s
+top-r12i-grt,sbe_engine,base,5_1_grt,-0.0033,-0.0077,-0.0055,0,,,top placed again with its own grid (M5 pairs at 2.0 um past each 5.4 um) and clock leaves split at macros (6 leaves); routed stage added 553 delay cells for 553 endpoints (547 partition-edge)
+top-r12i-first,sbe_engine,base,signoff,0.013611,0.0,-0.000055,,0,92490.9,record run of the layout-bearing checks on top-r12i before the final stage's threshold swaps: hold at SS -0.06 ps on cpl_data[156]; IR 1.79 % VDD and 2.01 % VSS; clock slew 40.0 ps
+top-r12i,sbe_engine,base,signoff,0.013611,0.0,0.0038,,0,92490.9,release 1.2 top on part-r12h (inputs of a56bf91): SIGNOFF PASS with --release (30 passed; record 20 of 20); final stage swapped 3 port buffers up and 2 buffers after a partition output down in threshold; cells 3439.3 um2; engine 269.10 mW; database 5b02b69580cc
+flat-r12i-first,sbe_engine,base,flat,-0.0022,-0.0022,0.0038,,,,flat timing of top-r12i before the partition-output swaps with part-r12h: FAIL at SS on u_part3 scan_out[1] to the port scan_out[1] (sign-off through the view +14.3 ps)
+flat-r12i,sbe_engine,base,flat,0.0094,0.0,0.0038,,,,flat timing of top-r12i with part-r12h: PASS in both modes at SS and FF; hold across partition edges +5.2 ps; worst setup u_part3 to the port scan_out[2] (sign-off +37.4 ps)
+flat-eco-r12i,sbe_engine,eco,flat,0.0080,0.0,0.0034,,,,flat timing of top-eco-r12i with part-eco-r12h: PASS in both modes at SS and FF; hold across partition edges +4.9 ps
+top-eco-r12i,sbe_engine,eco,signoff,0.014484,0.0,0.003391,,0,92490.9,eco top of top-r12i with part-eco-r12h views: 75 added 36 removed 0 moved; SIGNOFF PASS with --release (31 passed; record 20 of 20; frozen 7 of 7); cells 3443.8 um2; engine 269.18 mW; database 29fb34c12dfc

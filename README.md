@@ -9,7 +9,7 @@ slave and the coupling load stream. The engine runs ballistic or discrete
 simulated bifurcation on a fully connected problem with ternary couplings,
 with rollback and time-step control.
 
-<img src="runs/sbe_engine_route.png" width="360" alt="engine after routing (run top-clean4, whose database top-clean6 repeats byte for byte): four partitions around the spine">
+<img src="runs/sbe_engine_route_r12i.png" width="360" alt="engine after routing (run top-r12i): four partitions around the spine">
 
 The specification is in `doc/` (reStructuredText): the engine
 specification (`doc/plan.rst`), the interface reference
@@ -29,44 +29,41 @@ top's ID register.
 ## Targets and results
 
 The figures below come from the release 1.2 builds (runs part-r12h,
-part-eco-r12h and top-r12h; record in `runs/release_1_2.rst`). They were
-made in one build folder, not a fresh clone: each stage was built or rebuilt
-as its inputs changed, and every input equals its file at commit aa84346,
-except the top's final stage, whose delay-cell swap came with 8174cb5
-(section Status). `sbe_partition` is signed off in both revisions, each with
-`signoff run --release` after a run that wrote its record.
-`sbe_engine` is not signed off: its sign-off run of top-r12h failed on one
-data slew, eight clock pins' slew and the static drop, and its eco revision
-has no sign-off run of this build. Where the top gives no figure of its
-own, the release 1.1 figure of clean run 6 (`runs/clean_run6.rst`) is
-given and named. Timing rests on the typical-only SRAM views and, at the
+part-eco-r12h, top-r12i and top-eco-r12i; record in `runs/release_1_2.rst`).
+They were made in one build folder, not a fresh clone: each stage was built
+or rebuilt as its inputs changed. Every input of the partition builds
+equals its file at commit aa84346, and every input of the top builds its
+file at commit a56bf91. Each of the four is signed off with `signoff run
+--release` after a run that wrote its record. Where the top gives no figure
+of its own, the release 1.1 figure of clean run 6 (`runs/clean_run6.rst`)
+is given and named. Timing rests on the typical-only SRAM views and, at the
 top, on the partition's abstract views, so every timing figure is an
 estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +13.8 ps, eco partition +10.9 ps, top +21.6 ps, flat +17.1 ps (eco +15.6 ps) | part-r12h, part-eco-r12h, top-r12h, flat timing of top-r12h and top-eco-r12h |
-| core clock, hold at FF | met | partition +5.1 ps, eco partition +4.6 ps, top +2.5 ps, flat +2.5 ps (eco +2.2 ps; +8.5 ps and +8.2 ps across partition edges) | part-r12h, part-eco-r12h, top-r12h, flat timing of top-r12h and top-eco-r12h |
-| clock slew at registers, TT | 60 ps | partition 44.8 ps; top 68.8 ps at 8 of 4,739 registers of `u_best_vector` (fails) | part-r12h, top-r12h |
-| data slew, Liberty limit | 320 ps | partition 234.5 ps; top 347.9 ps at one delay cell (fails; 281.3 ps after the final stage's swap, not signed off) | part-r12h, top-r12h |
-| static IR drop | 0.75 % partition, 2.25 % top | partition 0.38 %; top 3.32 % VDD and 2.30 % VSS (fails) | part-r12h, top-r12h |
+| core clock, setup at SS (0.63 V, 100 C, 5 % OCV) | 0.943 ns | partition +13.8 ps, eco partition +10.9 ps, top +13.6 ps, eco top +14.5 ps, flat +9.4 ps (eco +8.0 ps) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i, flat timing of top-r12i and top-eco-r12i |
+| core clock, hold at FF | met | partition +5.1 ps, eco partition +4.6 ps, top +3.8 ps, eco top +3.4 ps, flat +3.8 ps (eco +3.4 ps; +5.2 ps and +4.9 ps across partition edges) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i, flat timing of top-r12i and top-eco-r12i |
+| clock slew at registers, TT | 60 ps | partition 44.8 ps, top 40.0 ps | part-r12h, top-r12i |
+| data slew, Liberty limit | 320 ps | partition 234.5 ps, top 303.4 ps | part-r12h, top-r12i |
+| static IR drop | 0.75 % partition, 2.25 % top | partition 0.38 %; top 1.79 % VDD and 2.01 % VSS, each at a partition's centre line | part-r12h, top-r12i |
 | rows accumulated per cycle | 8 to 16 | 8 | runs/rows_per_cycle.rst |
 | cycles per pass | 4096 / rows + at most 32 | 541.99 (turnaround 29.99) | bench workload run, part-r12h |
 | partition instances | about 24,000 | 32,630 after synthesis, 35,879 placed | part-r12h |
-| top instances | about 12,000 | 19,099 after synthesis, 22,597 placed | top-r12h |
+| top instances | about 12,000 | 19,099 after synthesis, 23,036 placed | top-r12i |
 | partition outline | 56 % utilization, width to height 1.0 to 1.3 | 142.992 x 129.6 um, 61.3 % routed, ratio 1.103 | part-r12h |
-| SLVT share of cells | at most 32 % at each level | partition 16.2 %, top 19.0 % | part-r12h, top-r12h target checks |
-| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | top-r12h target checks |
-| routing | partition M1 to M6, top to M7 | 0 violations; DRC and LVS pass in both partition revisions and in the top | part-r12h, part-eco-r12h, top-r12h |
-| scan | every chain shifts | 5,217 of 5,217 (partition) and 25,607 of 25,607 (engine) scan flops | part-r12h, top-r12h |
-| testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass in both partition revisions and in the top | part-r12h, part-eco-r12h, top-r12h |
+| SLVT share of cells | at most 32 % at each level | partition 16.2 %, top 18.6 % | part-r12h, top-r12i target checks |
+| channels, pin edges | at most 10 um; pins on the spine edge | 4.32 um; all 382 pins of each partition and 383 host pins on their edges | top-r12i target checks |
+| routing | partition M1 to M6, top to M7 | 0 violations; DRC and LVS pass in both revisions of both levels | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
+| scan | every chain shifts | 5,217 of 5,217 (partition; eco 5,219) and 25,607 of 25,607 (engine; eco 25,615) scan flops | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
+| testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass in both revisions of both levels | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
 | exact restore (R16) | every bit of the checkpoint restored | 84 restore passes compared bit for bit with the model | scripts/probes_known_miss.py |
 | decision loop | at most 6 registers | 6 in every pass | scripts/probes_known_miss.py |
-| eco revision | at most 300 instances added or moved | partition: 228 added, 67 removed, 0 moved, 1,715 nets rerouted; top: 75 added, 36 removed, 0 moved (built, not signed off) | part-eco-r12h, top-eco-r12h |
+| eco revision | at most 300 instances added or moved | partition: 228 added, 67 removed, 0 moved, 1,715 nets rerouted; top: 75 added, 36 removed, 0 moved | part-eco-r12h, top-eco-r12i |
 | revision readable by software | ID differs between revisions | `0x5BE00001` base, `0x5BE00002` eco (ID bits 7:0 give the revision), read by each revision's bench | bench of both revisions |
-| power, workload at TT | no limit | partition 60.66 mW (eco 60.68 mW), engine 268.87 mW (SRAM power assumed, an estimate) | part-r12h, part-eco-r12h, top-r12h |
-| cell area goal (release 1.2) | partition at most 5,400 um2, top's own cells at most 3,600 um2, both revisions | partition 5,320.0 (eco 5,336.3), top 3,391.0; release 1.1: 5,604.7 (5,620.9) and 3,882.7 (3,885.1) | part-r12h, part-eco-r12h, top-r12h, part-clean6, top-clean6 |
-| power goal (release 1.2) | partition at most 64.5 mW, engine at most 286.5 mW, both revisions | partition 60.66 (eco 60.68), engine 268.87; release 1.1: 65.86 (65.87) and 292.56 (292.62) | part-r12h, part-eco-r12h, top-r12h, part-clean6, top-clean6 |
+| power, workload at TT | no limit | partition 60.66 mW (eco 60.68 mW), engine 269.10 mW (eco 269.18 mW; SRAM power assumed, an estimate) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
+| cell area goal (release 1.2) | partition at most 5,400 um2, top's own cells at most 3,600 um2, both revisions | partition 5,320.0 (eco 5,336.3), top 3,439.3 (eco 3,443.8); release 1.1: 5,604.7 (5,620.9) and 3,882.7 (3,885.1) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i, part-clean6, top-clean6 |
+| power goal (release 1.2) | partition at most 64.5 mW, engine at most 286.5 mW, both revisions | partition 60.66 (eco 60.68), engine 269.10 (eco 269.18); release 1.1: 65.86 (65.87) and 292.56 (292.62) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i, part-clean6, top-clean6 |
 
 ## Status
 
@@ -92,44 +89,49 @@ Closed:
 - `sbe_partition`, base revision: SIGNOFF PASS with `--release` on
   part-r12h, every goal met (5,320.0 um2 and 60.66 mW against 5,400 and
   64.5). Eco revision: SIGNOFF PASS with `--release` on part-eco-r12h
-  (228 added, 67 removed, 0 moved; 5,336.3 um2, 60.68 mW, setup +10.9 ps after clean run
-  7's -0.8 ps).
+  (228 added, 67 removed, 0 moved; 5,336.3 um2, 60.68 mW, setup +10.9 ps
+  after clean run 7's -0.8 ps).
+- `sbe_engine`, placed again with its own grid (M5 pairs within 0.6 um of
+  each end of the rows between the position SRAMs) and clock leaves split
+  at the SRAMs: SIGNOFF PASS with `--release` on top-r12i (drop 1.79 % and
+  2.01 %, clock slew 40.0 ps, 3,439.3 um2, 269.10 mW). Eco revision: SIGNOFF
+  PASS with `--release` on top-eco-r12i (75 added, 36 removed, 0 moved;
+  3,443.8 um2, 269.18 mW). Top-r12h had failed on the drop (3.32 %),
+  the clock slew (68.8 ps) and one data slew. The top's final stage gives
+  short hold paths the next higher threshold and partition-output paths
+  short of setup the next lower, judging ports against the routed mean
+  clock arrival that sign-off counts their budgets from.
 - Hold repaired by need with the kit's delay cells at both levels
   (floorplan and budgets, section Hold buffers): the partition holds 1,966
   hold cells of 138.3 um2 (release 1.1: 5,761 buffers of 420.2 um2), the
-  top 2,754 (8,105).
-- Flat timing of both revisions (top-r12h with part-r12h, top-eco-r12h
+  top 3,182 (8,105).
+- Flat timing of both revisions (top-r12i with part-r12h, top-eco-r12i
   with part-eco-r12h) passes in both modes at SS and FF, and scan shift
-  passes through every chain of the partition and the engine.
+  passes through every chain of the partition and the engine in both
+  revisions.
 - Power breakdown (R27), hold drop (R26) and the state memory's clock gates
   (R29), recorded in `runs/recovery_r12.rst`.
 - The pass loop budget, the partition testbench and its two wall-compare
   mutants in CI, as in release 1.1.
-- CI: 22 min 50 s (1,370 s) on commit 7243367 in a fresh clone with an
-  empty HOME, beside two sign-off runs and a layout build. The run before
-  it, on 8174cb5, stopped on the probe build's 15-minute limit under the
-  same load, which is now 30 minutes.
+- Hand-off of both revisions from the release 1.2 builds (`make handoff`);
+  its reading check's slacks equal sign-off's (integration reference).
+- CI: 22 min 47 s (1,367 s) on commit aceb1f0 in a fresh clone with an
+  empty HOME, beside the top's layout build.
 
 Open:
-- `sbe_engine` is not signed off in either revision. The sign-off run of
-  top-r12h failed three items, all around the channel between the two
-  SRAMs at the middle of the spine:
-  - Data slew: 347.9 ps at a hold delay cell (`grt_hold_244023`,
-    `HB3xp67`) driving `u_part0/scan_in[5]`. The top's final stage now
-    swaps such a cell to its low-threshold twin (8174cb5), which read
-    281.3 ps on the rebuilt final database, not signed off.
-  - Clock slew at TT: 68.8 ps at 8 of 4,739 registers of
-    `u_best_vector` on `clknet_leaf_18_u_best_vector_best_clk_split_1`,
-    whose 12 sinks span 31 x 24 um and reach into that channel.
-  - Static drop: 3.32 % on VDD and 2.30 % on VSS against 2.25 %, at
-    `clkbuf_0_core_clk` and the tap buffers of the best vector's clock
-    gates, placed together at the left end of the rows between the two
-    SRAMs (142.2, 160.1). Release 1.1 read 1.94 % and 2.18 %.
-  The eco top is built (75 cells added, 36 removed, none moved) on the top
-  before the swap, with the swap made again in its own final stage. Its
-  frozen check alone was run (7 of 7). The clock-port measurement was not
-  run on this build. The hand-off views and `doc/integration.rst` are still
-  release 1.1's.
+- The partition's timing view reads paths from a partition register to
+  the top's scan-out ports in the functional mode more optimistically than
+  flat timing: on top-r12i sign-off read +14.3 ps where flat timing read
+  -2.2 ps (`scan_out[1]`, mended by the final stage's threshold swap), and
+  +37.4 ps where flat timing reads +9.4 ps (`scan_out[2]`). The cause was
+  not found; each such path crosses the spine from a partition's pin field
+  to the host pins on the west edge.
+- The pin and budget tables of the integration reference are still those
+  of clean run 5: `make handoff-files` was not run on the release 1.2
+  builds. The partition's pins and outline are unchanged since.
+- The top's routed stage still mends 553 endpoints, 547 of them
+  partition-edge captures: the hold drop of those paths after global
+  routing is larger than the margin that global routing gives them.
 - The tolerance run is a listed miss of the probe build: the locked probe
   file holds the acceptance limit in 21 bits, and the run's limit goes
   past that (`scripts/probes_known_miss.py` checks that it fails only
@@ -140,9 +142,10 @@ Open:
 - Review item R30: with the state memory's read clock gated, no bench can
   show that no result uses the read data outside the cycle after a read.
 - The eco partition was not built again after the base partition's
-  routed stage was rebuilt byte for byte equal (its SPEF differs in its
-  date line only, which the eco start's checksum reads), so the eco top
-  was built with `make -o` on the eco partition's results.
+  routed stage was rebuilt byte for byte equal. The eco start's checksum
+  now skips the SPEF's date line, and the eco partition's stages were
+  marked current with `make -t` after its start files were compared with
+  the base's (equal but for that line).
 - The top's drop figure rests on the analysis's model of a partition's
   current entering its rails at its centre line (`runs/closure_r16.rst`),
   so it is an estimate. `signoff/pending` is empty.
@@ -153,6 +156,7 @@ Open:
 |---|---|---|
 | 1.0 (tag `v1.0`) | a22c255 | `sbe_partition` base and eco and `sbe_engine` base signed off (clean run 4); the eco top not signed off, on a 'tool:' row of its frozen check, because its layout was the base's byte for byte; hand-off constraints sourced the sign-off installation |
 | 1.1 (tag `v1.1`) | 350446c | all four configurations signed off in clean run 6, and `signoff run --release` passes on each; ID bits 7:0 give the revision (`0x02` in the eco revision); the eco top is a scripted edit of the routed base top; hand-off constraints with budgets and clock arrivals as numbers; pass loop budget corrected to the cycles at the pins |
+| 1.2 (tag `v1.2`) | builds of a56bf91 (top) and aa84346 (partition) | five faults of the top's own logic mended (R31 to R35); hold repaired by need with delay cells; the top with its own grid and clock leaves split at the SRAMs; all four configurations signed off with `signoff run --release`; cell area and power goals met at both levels |
 
 ## Tools
 
