@@ -115,8 +115,9 @@ Closed:
   mutants in CI, as in release 1.1.
 - Hand-off of both revisions from the release 1.2 builds (`make handoff`);
   its reading check's slacks equal sign-off's (integration reference).
-- CI: 22 min 47 s (1,367 s) on commit aceb1f0 in a fresh clone with an
-  empty HOME, beside the top's layout build.
+- CI: 16 min 57 s (1,017 s) on commit bea90f0 (tag `v1.2`) in a fresh
+  clone with an empty HOME, and 22 min 47 s on aceb1f0 beside the top's
+  layout build.
 
 Open:
 - The partition's timing view reads paths from a partition register to
