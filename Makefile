@@ -411,7 +411,7 @@ signoff-run-xprop:
 	python3 scripts/xprop_check.py
 
 signoff-run-probes:
-	python3 scripts/probes_known_miss.py --jobs $(SIGNOFF_THREADS) --work $(SIGNOFF_LOGS)/probes
+	python3 tb/run_probes.py --jobs $(SIGNOFF_THREADS) --timeout 1800 --work $(SIGNOFF_LOGS)/probes
 
 signoff-run-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=base PARTITION_VARIANT=base SCRIPT_THREADS=$(SIGNOFF_THREADS)

@@ -30,7 +30,7 @@ ci-function-partition:
 
 ci-own:
 	python3 scripts/xprop_check.py
-	python3 scripts/probes_known_miss.py --jobs 2 --timeout 1800 --work build/ci/probes
+	python3 tb/run_probes.py --jobs 2 --timeout 1800 --work build/ci/probes
 	python3 tests/gen_part_cases.py --check
 	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench
 	python3 tb/run_part_bench.py --jobs 1 --work build/ci/part_bench_mutant --patch tests/cases/mutant_wall_compare.patch --expect-fail

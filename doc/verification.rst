@@ -600,8 +600,8 @@ loop is ``D - E + 2`` registers.
 
 The specification's sum, limit and decision registers are ``sum_energy``,
 ``limit`` and ``decision_valid`` with ``decision_accept`` in ``u_step_ctrl``.
-The probe holds its copy of the limit in 21 bits, so its compare is exact
-only while the limit fits in 21 signed bits.
+The probe holds its copy of the limit in 22 bits, as the step controller
+does, and compares the sum register, sign-extended to 22 bits, against it.
 The restored state is read from the arrays of the ``fakeregfile_128x64``
 models, ``u_partN.u_state.u_regfile`` and
 ``u_position_store.u_sram_a.u_regfile`` (and ``u_sram_b``). In the netlists
@@ -632,21 +632,12 @@ The probes and the late first stages were each seen to fail on a bad input:
        finished run`` (seed 6), ``resets: NPASS read as a core reset acts
        answered OKAY with 0x00009214`` (seed 8)
 
-On the current RTL ten of the eleven runs pass in the probe build, with 281
-to 1,572 late first stages a run. Every pass has a decision loop of exactly
-6 registers (122 passes in the workload run, 293 in exact_restore), and
-exact_restore checks 84 restore passes: 33 from slot 0, 23 from slot 1 and
-28 from slot 2.
-
-The tolerance run is a known miss of the probes. Its limit reaches 0x10B3C1,
-past 21 signed bits, and the decision register probe fails on the correct
-design at its first decision above that range with ``decision 1, but 2E
-0x0550e against limit 0x104489 (kind 1, minimum step 0) gives 0``. Only a
-decision whose probed limit has bit 20 set can fail in this way. The run
-passes at the ports in the sign-off bench. ``scripts/probes_known_miss.py``,
-which CI and ``make signoff`` run in place of ``tb/run_probes.py``, requires
-the other ten runs to pass in the probe build and this one to fail on such
-decisions alone.
+All eleven runs pass in the probe build on the current RTL (run
+probes-22bit), with 281 to 1,572 late first stages a run. Every pass has a
+decision loop of exactly 6 registers (122 passes in the workload run, 293
+in exact_restore, 33 in tolerance), and exact_restore checks 84 restore
+passes: 33 from slot 0, 23 from slot 1 and 28 from slot 2. CI and ``make
+signoff`` run ``tb/run_probes.py`` over all eleven runs.
 
 Mutants and coverage
 --------------------

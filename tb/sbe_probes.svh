@@ -83,7 +83,7 @@
 
   logic        held_decide = 1'b0;
   logic [19:0] held_sum;
-  logic [20:0] held_limit;
+  logic [21:0] held_limit;
   logic [1:0]  held_kind;
   logic        held_minimum;
   int          decision_count = 0;
@@ -92,7 +92,7 @@
     logic expected;
 
     if (core_judge && core_rst_n && dut.u_step_ctrl.decision_valid) begin
-      expected = held_kind != KIND_NORMAL || $signed({held_sum[19], held_sum}) <= $signed(held_limit) || held_minimum;
+      expected = held_kind != KIND_NORMAL || $signed({{2{held_sum[19]}}, held_sum}) <= $signed(held_limit) || held_minimum;
       if (!held_decide)
         fail("decision register loaded with no decision in the cycle before");
       else if (dut.u_step_ctrl.decision_accept !== expected)

@@ -57,8 +57,8 @@ estimate.
 | routing | partition M1 to M6, top to M7 | 0 violations; DRC and LVS pass in both revisions of both levels | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
 | scan | every chain shifts | 5,217 of 5,217 (partition; eco 5,219) and 25,607 of 25,607 (engine; eco 25,615) scan flops | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
 | testbench | passes against the model | bench, gate-level simulation, coverage and mutants pass in both revisions of both levels | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
-| exact restore (R16) | every bit of the checkpoint restored | 84 restore passes compared bit for bit with the model | scripts/probes_known_miss.py |
-| decision loop | at most 6 registers | 6 in every pass | scripts/probes_known_miss.py |
+| exact restore (R16) | every bit of the checkpoint restored | 84 restore passes compared bit for bit with the model | probes-22bit (`tb/run_probes.py`) |
+| decision loop | at most 6 registers | 6 in every pass of all eleven runs | probes-22bit (`tb/run_probes.py`) |
 | eco revision | at most 300 instances added or moved | partition: 228 added, 67 removed, 0 moved, 1,715 nets rerouted; top: 75 added, 36 removed, 0 moved | part-eco-r12h, top-eco-r12i |
 | revision readable by software | ID differs between revisions | `0x5BE00001` base, `0x5BE00002` eco (ID bits 7:0 give the revision), read by each revision's bench | bench of both revisions |
 | power, workload at TT | no limit | partition 60.66 mW (eco 60.68 mW), engine 269.10 mW (eco 269.18 mW; SRAM power assumed, an estimate) | part-r12h, part-eco-r12h, top-r12i, top-eco-r12i |
@@ -105,6 +105,9 @@ Closed:
   (floorplan and budgets, section Hold buffers): the partition holds 1,966
   hold cells of 138.3 um2 (release 1.1: 5,761 buffers of 420.2 um2), the
   top 3,182 (8,105).
+- Probe build: all eleven runs of the engine bench pass with the internal
+  probes (run probes-22bit), the tolerance run included, with a decision
+  loop of 6 registers in every pass and 84 restore passes compared.
 - Flat timing of both revisions (top-r12i with part-r12h, top-eco-r12i
   with part-eco-r12h) passes in both modes at SS and FF, and scan shift
   passes through every chain of the partition and the engine in both
@@ -133,10 +136,6 @@ Open:
 - The top's routed stage still mends 553 endpoints, 547 of them
   partition-edge captures: the hold drop of those paths after global
   routing is larger than the margin that global routing gives them.
-- The tolerance run is a listed miss of the probe build: the locked probe
-  file holds the acceptance limit in 21 bits, and the run's limit goes
-  past that (`scripts/probes_known_miss.py` checks that it fails only
-  there).
 - No cell is sized down or swapped to a higher threshold voltage for
   power: `repair_timing -recover_power` was tried and taken out at both
   levels (`runs/recovery_r12.rst`).
@@ -173,10 +172,9 @@ KLayout and Python 3 with numpy and pytest.
 This runs, side by side, the model tests, the sign-off command's lock, design, bench,
 mutant and coverage checks on both levels, the partition's flow through
 global placement with the floorplan check, the early sign-off run of each
-level, the four-state reset check, the engine bench's probe runs with the
-tolerance run as their listed miss (`scripts/probes_known_miss.py`) and
-the partition testbench with its two mutants. `make signoff` rebuilds every level
-from a clean checkout and runs the whole sign-off (3 h 05 min on this
+level, the four-state reset check, all eleven of the engine bench's probe
+runs (`tb/run_probes.py`) and the partition testbench with its two
+mutants. `make signoff` rebuilds every level from a clean checkout and runs the whole sign-off (3 h 05 min on this
 machine in clean run 5, and again in clean run 6, the top's eco edit
 included; the release 1.2 builds ran its steps one by one), and `make handoff FLOW_VARIANT=base
 PARTITION_VARIANT=base` then collects the hand-off views of both revisions
