@@ -160,3 +160,4 @@ flat-eco-r12i,sbe_engine,eco,flat,0.0080,0.0,0.0034,,,,flat timing of top-eco-r1
 top-eco-r12i,sbe_engine,eco,signoff,0.014484,0.0,0.003391,,0,92490.9,eco top of top-r12i with part-eco-r12h views: 75 added 36 removed 0 moved; SIGNOFF PASS with --release (31 passed; record 20 of 20; frozen 7 of 7); cells 3443.8 um2; engine 269.18 mW; database 29fb34c12dfc
 ci-bea90f0,all,base,ci,,,,,,,.ci/run in a fresh clone of bea90f0 (tag v1.2) with an empty HOME: passed in 1017 s
 probes-22bit,sbe_engine,base,probes,,,,,,,tb/run_probes.py on the RTL of v1.2 with the probe holding the limit in 22 bits: PASS all 11 runs (tolerance included; decision loop 6 registers in every pass; 84 restores compared; 281 to 1572 late first stages a run)
+ci-9244091,all,base,ci,,,,,,,.ci/run in a fresh clone of 9244091 with an empty HOME: passed in 825 s (probe runs over all 11 runs)

@@ -118,9 +118,9 @@ Closed:
   mutants in CI, as in release 1.1.
 - Hand-off of both revisions from the release 1.2 builds (`make handoff`);
   its reading check's slacks equal sign-off's (integration reference).
-- CI: 16 min 57 s (1,017 s) on commit bea90f0 (tag `v1.2`) in a fresh
-  clone with an empty HOME, and 22 min 47 s on aceb1f0 beside the top's
-  layout build.
+- CI: 13 min 45 s (825 s) on commit 9244091, with all eleven probe runs,
+  in a fresh clone with an empty HOME; 16 min 57 s (1,017 s) on bea90f0
+  (tag `v1.2`).
 
 Open:
 - The partition's timing view reads paths from a partition register to
